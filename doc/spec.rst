@@ -1,0 +1,573 @@
+Eisack-PJA specification
+========================
+
+Eisack-PJA is the measurement engine of a SONET/SDH bench test set. It transmits an OC-12/STM-4 line whose
+path pointers move under a programmed frequency offset and a stored pointer sequence. It receives a line,
+interprets every path pointer, demaps twelve DS3 or E3 tributaries, and measures the jitter of up to six of
+them at once. The chip is one flat block in IHP SG13G2 with a 61-pad ring, clocked at 116.64 MHz, with about
+32,000 standard cells and eight single-port SRAMs.
+
+The pins and registers are given in `Eisack-PJA interface`. This note gives the line format, what each unit
+does, and the clocking, floorplan and power grid with the derivation of their sizes.
+
+Line format
+-----------
+
+Frame and words
+~~~~~~~~~~~~~~~
+
+The line is an STM-4 (STS-12) frame of 9 rows of 1080 bytes, sent every 125 us. Bytes go out row by row,
+and each byte most significant bit first. Two bytes make a 16-bit word: byte ``2w`` of the frame is bits
+15 to 8 of word ``w`` and byte ``2w + 1`` bits 7 to 0. A frame is 4860 words, one word every three ``clk``
+cycles, so a frame is 14,580 ``clk`` cycles.
+
+Byte ``b`` (0 to 1079) of a row belongs to group ``g = b % 4`` and is column ``c = b / 4`` (0 to 269) of that
+group's STM-1 (or STS-3). In SONET terms it is in STS-1 ``s = c % 3`` of the group and column ``c / 3`` of that
+STS-1. The two bytes of a word always belong to different groups.
+
+Section overhead
+~~~~~~~~~~~~~~~~
+
+Bytes 0 to 35 of each row are overhead. Apart from the bytes below, every overhead byte is sent as zero and
+ignored on receive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bytes
+     - contents
+   * - 0
+     - 0 to 11
+     - A1 = ``0xF6``
+   * - 0
+     - 12 to 23
+     - A2 = ``0x28``
+   * - 0
+     - 24 to 35
+     - J0 = ``0x01``
+   * - 3
+     - 0 to 35
+     - pointers, see `Pointers`_
+
+Scrambling
+~~~~~~~~~~
+
+All bytes except bytes 0 to 35 of row 0 are scrambled by adding (exclusive or) the frame-synchronous sequence
+of the polynomial ``1 + x^6 + x^7``. The generator is set to all ones at the first bit of byte 36 of row 0 and
+runs over every later bit of the frame, so its first bytes are ``FE 04 18 51 E4 59 D4 FA`` (hex). A word holds
+16 consecutive bits of the sequence, the first in bit 15.
+
+Pointers
+~~~~~~~~
+
+Each group's row 3 bytes hold the pointers of its paths.
+
+- SDH group ``g``: H1 in byte ``g``, H2 in byte ``12 + g``, and the three H3 bytes in bytes ``24 + g``,
+  ``28 + g`` and ``32 + g``. Bytes ``4 + g`` and ``8 + g`` are sent as ``0x93`` and bytes ``16 + g`` and
+  ``20 + g`` as ``0xFF``.
+- SONET group ``g``, STS-1 ``s``: H1 in byte ``4s + g``, H2 in ``12 + 4s + g``, H3 in ``24 + 4s + g``.
+
+H1 and H2 form a 16-bit word ``NNNN SS I D I D I D I D I D``: the new data flag N (``0110`` normal, ``1001`` new
+data), the size bits S (``10`` for AU-4 and TU-3, ``00`` for STS-1, ignored on receive) and the 10-bit pointer
+value, whose odd bits from bit 9 are the I bits and the others the D bits. The all-ones word is AIS.
+
+The pointer value gives the position of the first byte of the virtual container in the path's payload area,
+whose positions are counted in transmission order from the byte after H3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - payload area
+     - container size
+     - pointer unit
+     - maximum
+   * - AU-4
+     - rows 0 to 8, group columns 9 to 269, position 0 at row 3 column 9
+     - VC-4, 9 x 261 bytes
+     - 3 bytes
+     - 782
+   * - STS-1
+     - rows 0 to 8, STS-1 columns 3 to 89, position 0 at row 3 column 3
+     - SPE, 9 x 87 bytes
+     - 1 byte
+     - 782
+   * - TU-3
+     - TUG-3 rows 0 to 8, columns 1 to 85, position 0 at row 2 column 1
+     - VC-3, 9 x 85 bytes
+     - 1 byte
+     - 764
+
+A pointer sent in frame ``n`` applies from the byte after its H3 to the H3 of frame ``n + 1``. The container
+byte at payload position ``x`` has index ``(x - unit * pointer) mod size``.
+
+- Increment: the I bits are inverted in frame ``n``. The ``unit`` bytes after H3 in frame ``n`` carry no data
+  (sent as zero), and the pointer is one higher from the byte after them.
+- Decrement: the D bits are inverted in frame ``n``. The H3 bytes of frame ``n`` carry the container bytes that
+  precede position 0, and the pointer is one lower from position 0 on.
+- New pointer: N is ``1001`` and the new value applies from the byte after H3 of frame ``n``.
+
+At most one of these happens in four frames on one path.
+
+VC-4 and TU-3
+~~~~~~~~~~~~~
+
+In an SDH group the VC-4 of index ``i`` has row ``i / 261`` and column ``i % 261``. Column 0 is the path overhead,
+with J1 at index 0 and C2 = ``0x02`` at row 2. Columns 1 and 2 are fixed stuff (zero). Column ``3 + 3j + s``
+(``j`` from 0 to 85) is column ``j`` of TUG-3 ``s``. In TUG-3 column 0, rows 0, 1 and 2 carry the TU-3 H1, H2
+and H3, and rows 3 to 8 are fixed stuff.
+
+The VC-3 of index ``i`` has row ``i / 85`` and column ``i % 85``. Column 0 is the path overhead, with J1 at index
+0 and C2 = ``0x04`` at row 2. Columns 1 to 84 are container columns 0 to 83.
+
+STS-1
+~~~~~
+
+The SPE of index ``i`` has row ``i / 87`` and column ``i % 87``. Column 0 is the path overhead, with J1 at index
+0 and C2 = ``0x04`` at row 2. Columns 29 and 58 are fixed stuff. The other columns, in order, are container
+columns 0 to 83.
+
+Tributary container
+~~~~~~~~~~~~~~~~~~~
+
+A DS3 or E3 is mapped asynchronously into a container of 9 rows of 84 bytes. Each row has the layout below,
+where ``K`` is 77 for DS3 and 59 for E3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - container column
+     - contents
+   * - 0
+     - fixed stuff
+   * - 1
+     - control byte ``C C C C C R R R``: five justification control bits, then three fixed bits
+   * - 2 to ``K + 1``
+     - information bytes, 8 tributary bits each
+   * - ``K + 2``
+     - opportunity byte ``R R S I I I I I``: the justification opportunity bit S and five tributary bits
+   * - ``K + 3`` to 83
+     - fixed stuff
+
+A row carries ``8K + 5`` tributary bits, plus the S bit when it carries data. The S bit carries data when the
+majority of the five C bits of its row is 0. The nominal rate (DS3 44.736 Mbit/s, 5592 bits a frame; E3
+34.368 Mbit/s, 4296 bits a frame) is ``9 (8K + 5) + 3``, so the transmitter sets the C bits to zero and sends
+data in S in container rows 0, 3 and 6, and sets the C bits to one and S to zero in the other rows. Fixed bits
+are zero.
+
+This layout keeps the bit budget of each row of the asynchronous mappings of G.707 (`Network node interface
+for the synchronous digital hierarchy`, the asynchronous mappings of 44 736 and 34 368 kbit/s into the VC-3),
+but the positions of the C and S bits within the row are this chip's own. They must be brought to the
+standard's figure before the chip can talk to other equipment.
+
+The tributary bits are a PRBS of ``1 + x^14 + x^15`` for each tributary, from a generator set to all ones by
+the transmit reset. Every information bit and every S bit that carries data takes the next bit.
+
+Transmit
+--------
+
+Pipeline
+~~~~~~~~
+
+The transmit path builds one word every three ``clk`` cycles. A counter from 0 to 2 runs from chip reset;
+``tx_clk`` is high in the cycle where it is 0. The output register loads the next word at the end of that
+cycle, so a word changes on the ``clk`` edge where ``tx_clk`` falls, 8.57 ns after its rising edge, and is held for
+three cycles. The board captures on the rising edge of ``tx_clk``, so the data has two ``clk`` periods less
+the output delay as setup (17.15 - 12 = 5.1 ns) and one period as hold.
+
+Offset accumulators
+~~~~~~~~~~~~~~~~~~~
+
+Each path ``p`` has a signed 32-bit accumulator ``A``. In every ``clk`` cycle, ``A`` becomes ``A + O`` with two's
+complement wrap, where ``O`` is ``TX_OFFSET[p]`` limited to magnitudes of 73644. When the signed sum overflows
+upwards, the path requests a decrement (the payload runs fast). When it overflows downwards, the path requests
+an increment. The add, the overflow test and the request are done in one cycle.
+
+The limit 73644 is ``floor(2^32 / 58320)``: one request every four frames (58,320 cycles), the fastest rate
+at which a path may adjust. At the limit a TU-3 or STS-1 runs 327 ppm off its nominal rate, and an AU-4
+three times that. This is the full offset of the power virus.
+
+Pattern engines
+~~~~~~~~~~~~~~~
+
+The high-order engine drives the four AU-4 paths and the low-order engine the twelve TU-3 or STS-1 paths, each
+from its own 256 x 32 pattern memory (entry format in the interface). An engine reads an entry when it moves
+to it, two ``clk`` cycles before it needs it, and counts frame starts of the transmitted frame.
+
+Framer
+~~~~~~
+
+The framer makes every byte of the frame from its position and the state of its paths: overhead, pointers,
+path overhead, fixed stuff, C and S bits, and PRBS information bits. Each path decides its pointer action for
+frame ``n`` when its H1 is built, from the arbiter (see the interface), and counts it in ``TX_EVENTS``.
+
+Receive
+-------
+
+Capture and FIFO
+~~~~~~~~~~~~~~~~
+
+``rx_data`` is registered on ``rx_clk`` at the pad and written into an 8-word FIFO with Gray-coded pointers
+and two-flop synchronizers. The core reads a word whenever the FIFO holds one, at most one a cycle. A word
+read from the FIFO is a received word, and the units below handle one received word a cycle at most.
+
+A monitor divides ``rx_clk`` by 8 into a toggle, which is synchronized to ``clk``. LOS is set after 64 ``clk``
+cycles without a change of the toggle, and cleared at the next change.
+
+Alignment
+~~~~~~~~~
+
+The line may arrive at any bit offset. At offset ``k`` (0 to 15), the first bit of each line word is in bit
+``15 - k`` of a received word and the rest of it in the next received word. The aligner keeps the last three
+received words and compares the 32 bits ``0xF6F62828`` (the last two A1 and first two A2 bytes) at all 16
+offsets in every cycle.
+
+- Out of frame (OOF): the first match at any offset sets the offset and the frame position. If the pattern
+  is found again one frame later at that offset, the aligner goes in frame. If not, the search resumes.
+- In frame: when the pattern is missing at its place in four frames in a row, the aligner goes OOF.
+- LOS forces OOF.
+- LOF is set when OOF has lasted ``RX_CONTROL[15:8]`` frame times (each 14,580 ``clk`` cycles, counted in
+  time, not words) without a break, and cleared when the aligner has been in frame for as long.
+
+The aligned words go on with their position in the frame. The descrambler uses the same sequence as the
+transmitter when ``RX_CONTROL[0]`` is 1.
+
+Pointer interpretation
+~~~~~~~~~~~~~~~~~~~~~~
+
+One engine interprets the 16 pointers, keeping each path's state in a register array. It reads H1 and H2 of
+each path as they pass. For a TU-3, the pointer bytes are found through the VC-4 of its AU-4. Each H1 and H2
+pair is classified as follows, with majority votes of three of the five I bits and three of the five D bits
+against the accepted pointer, and N enabled (``1001``) or disabled (``0110``) by three of its four bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - condition
+   * - AIS
+     - the word is ``0xFFFF``
+   * - normal
+     - N disabled and the value equals the accepted pointer
+   * - increment
+     - N disabled, I bits inverted and D bits not
+   * - decrement
+     - N disabled, D bits inverted and I bits not
+   * - new data
+     - N enabled and the value within range
+   * - new value
+     - N disabled, the value within range and different from the accepted pointer (not an increment or decrement)
+   * - invalid
+     - anything else
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - transitions
+   * - NORM
+     - increment or decrement: the pointer moves by one (wrapping at the maximum) if the last change of the
+       pointer was at least three frames earlier, and the event is counted. New data: the new value is taken
+       and counted. Three equal new values in a row: taken, not counted. Three AIS in a row: to AIS. Eight
+       invalid or unequal new values in a row: to LOP.
+   * - AIS
+     - new data, or three equal valid values in a row: to NORM with that value. Eight invalid in a row: to LOP.
+   * - LOP
+     - three equal valid values in a row, or new data: to NORM. Three AIS in a row: to AIS.
+
+While an AU-4 is in AIS or LOP, its three TU-3 paths are held in AIS. Entering AIS or LOP sets the path's bit of
+``PATH_ALARM`` and bit 2 of ``IRQ_STATUS``. A path in a SONET group's AU-4 position is not interpreted and
+stays NORM with pointer 0.
+
+Demapping
+~~~~~~~~~
+
+For each received word, the demapper gives every tributary the number of its information bits in the word,
+0 to 8: 8 for an information byte, 5 or 6 for an opportunity byte (6 when the majority of the row's C bits is
+0), and 0 otherwise. A tributary whose path is in AIS or LOP, or any tributary while OOF or LOS, gets 0. The
+counts of a word reach the channels on one ``rx_word_valid`` pulse. The demapper does not check the PRBS.
+
+Analyzer channel
+----------------
+
+Each channel measures the tributary that ``CH_CONTROL[4:1]`` selects. The arithmetic below is exact: widths,
+wrap-around and rounding are as stated, and the reference model follows it bit for bit.
+
+Word update
+~~~~~~~~~~~
+
+The channel works in line time: its NCO steps once per received word, so the slips of ``rx_clk`` against
+``clk`` add no phase error. On each received word, while the channel is enabled and not held:
+
+- the gapped phase ``G`` (16 bits, wrapping) adds the tributary's bit count;
+- the NCO phase ``P`` (40 bits, wrapping, 1 UI = 2^24) adds the frequency word ``F`` (40 bits);
+- the nominal phase ``N`` (40 bits, wrapping) adds the nominal word ``Fn``: 19,304,155 for DS3 and 14,830,230
+  for E3 (the nominal bits per word times 2^24).
+
+While held, ``G`` stands still and ``P`` and ``N`` go on. The NCO update closes in one ``clk`` cycle, since
+words can arrive in consecutive cycles.
+
+DPLL
+~~~~
+
+Every eighth word (counted from the enable) is a sample, at 4.86 MHz on average. At a sample, after the word
+update of that word:
+
+- ``e = (G * 2^24 - P)`` as a signed 40-bit value (wrapping);
+- ``Q = Q + ((e * 2^16) >>> ki)`` with ``Q`` a signed 56-bit integrator;
+- ``F = Fn + (e >>> kp) + (Q >>> 16)``.
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity). While held, ``Q`` stands still and
+``F = Fn + (Q >>> 16)``. The new ``F`` applies from the word after the next sample, so ``F`` changes only at
+samples and follows the error of the sample before. The loop thus has a delay of one sample, which is
+negligible at its bandwidth, and the channel has eight words to compute the update with one shared adder and
+a shifter that moves a few bits a cycle. The defaults ``kp = 16`` and ``ki = 31`` give a critically damped loop with a natural
+frequency near 47 Hz, which removes the 72 kHz overhead gaps and the container's C and S gaps.
+
+When the channel is enabled or its tributary changes, ``P`` is set to ``G * 2^24``, ``N`` to ``P``, ``Q`` to 0 and ``F`` to
+``Fn``, and the filters and the word counter are cleared. When a hold ends, ``G`` is set to ``P[39:24]`` so the
+loop restarts from the held frequency with a phase error below 1 UI.
+
+Filters
+~~~~~~~
+
+At each sample the measured phase is ``x = (P - N)[39:8]``, a signed 32-bit value with 1 UI = 2^16. Three
+first-order filters follow, with 24-bit coefficients (value / 2^24) chosen by the tributary type, and
+products rounded by ``>>> 24``:
+
+- low-pass: ``L = L + ((cl * (x - L)) >>> 24)``;
+- wide band: ``W = (cw * (W + L - Lp)) >>> 24``;
+- high band: ``H = (ch * (H + L - Lp)) >>> 24``;
+
+where ``Lp`` is ``L`` before this sample, and all sums are 32-bit with wrap-around.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - low-pass ``cl``
+     - wide-band high-pass ``cw``
+     - high-band high-pass ``ch``
+   * - DS3
+     - 6,774,195 (400 kHz)
+     - 16,776,999 (10 Hz)
+     - 16,138,967 (30 kHz)
+   * - E3
+     - 10,813,149 (800 kHz)
+     - 16,775,047 (100 Hz)
+     - 16,561,710 (10 kHz)
+
+The corner frequencies are the wide and high bands of O.172 (`Jitter and wander measuring equipment for
+digital systems which are based on the synchronous digital hierarchy`, the measurement filters), each
+a single pole at a sample rate of 4.86 MHz: ``cl = 1 - exp(-2 pi f / fs)`` and ``c = exp(-2 pi f / fs)`` for
+the high-passes. The three products share one multiplier of two pipeline stages, which takes the
+coefficient a few bits at a time, and a sample's filters finish within 12 cycles. Samples are at least 14
+cycles apart for any ``rx_clk`` up to 1.5 times its nominal rate, because eight words then span at least
+seven periods of two cycles.
+
+Peaks and capture
+~~~~~~~~~~~~~~~~~
+
+At each sample that is not held or settling, ``W`` and ``H`` update their maximum and minimum, and the kept
+samples (see ``CH_DECIMATION``) are written to the capture memory. Settling lasts ``CH_SETTLE`` samples after a
+hold ends.
+
+Hold
+~~~~
+
+A channel is held while any of LOS, OOF or LOF is set, while its TU-3 or STS-1 path is in AIS or LOP, or, in
+an SDH group, while its AU-4 is in AIS or LOP. The receive soft reset holds every channel.
+
+Memory BIST
+-----------
+
+The BIST engine runs March C- (``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``) with
+the all-zeros and all-ones words on the selected memories at once. One address counter runs from 0 to 511
+(or down), and a 256-word memory takes part only at addresses below 256. Before the test the engine raises
+the memories' busy signal, waits two cycles, raises their BIST enable, runs, lowers the enable, waits two cycles
+and drops busy, so no functional access meets the mode change. Read data is compared two cycles after the read.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 8.5734 ns (50 ns in shift mode)
+     - every register except those below
+   * - ``tx_clk``
+     - 25.7202 ns, ``clk`` / 3
+     - the ``tx_clk`` pad only
+   * - ``rx_clk``
+     - 25.7202 ns, asynchronous
+     - the input register, the FIFO write side and the LOS divider
+   * - ``spi_sclk``
+     - 100 ns or longer, asynchronous
+     - the SPI shift register, bit counter and request toggle
+
+Crossings:
+
+- ``rx_clk`` to ``clk``: Gray-coded FIFO pointers through two-flop synchronizers, the FIFO words read under the
+  synchronized pointer, and the LOS toggle through a two-flop synchronizer.
+- ``spi_sclk`` to ``clk``: a request toggle through a two-flop synchronizer. The command, address and write
+  data are held stable from the toggle until the next frame.
+- ``clk`` to ``spi_sclk``: the read data, held in a ``clk`` register from the access until the next request,
+  loaded into the shift register on the falling edge after the 32nd bit.
+
+``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer in the ``clk`` and
+``rx_clk`` domains. In test mode the synchronizers are bypassed and the ``rx_clk`` and ``spi_sclk`` domains run on
+``clk`` through clock multiplexers.
+
+Port budgets
+------------
+
+The requirements give the budgets of the line and SPI ports. The others are derived here, so that every timed
+port has an input or output delay and a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 22 50
+
+   * - port
+     - clock
+     - budget
+     - reason
+   * - ``rx_data``
+     - ``rx_clk``
+     - input 2 to 11 ns
+     - requirements
+   * - ``tx_data``
+     - ``tx_clk``
+     - output 0 to 12 ns, 10 pF
+     - requirements
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - input 0 to 40 ns
+     - requirements
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - output 0 to 40 ns, 5 pF
+     - requirements for the delay. The load is one host input and 5 cm of board trace.
+   * - ``irq``
+     - ``clk``
+     - output 0 to 4 ns, 5 pF
+     - a level that the host reads without a clock. Half the period leaves the pad and board their time.
+   * - ``rst_n``
+     - asynchronous
+     - at most 8 ns to the first reset synchronizer stages
+     - released through synchronizers. The bound keeps the assertion within one cycle in every domain.
+   * - ``rx_data`` in shift mode
+     - ``clk`` (50 ns)
+     - input 2 to 10 ns
+     - scan inputs from the tester, a fifth of the scan period each way
+   * - ``tx_data`` in shift mode
+     - ``clk`` (50 ns)
+     - output 0 to 10 ns, 10 pF
+     - scan outputs into the same board load as in functional use
+   * - ``scan_en``, ``test_mode``
+     - static
+     - held by case analysis in each mode
+     - they change only between modes, with the clock stopped
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The planned size is 36,000 cells with six channels before scan. At an average of about 25 um2 a cell after
+scan, the clock tree and repair, the cells take about 0.90 mm2. The eight SRAMs take 0.58 mm2 (six of
+416.64 x 191.34 um and two of 416.64 x 118.78 um). At 56% utilization the core is
+``(0.90 + 0.58) / 0.56 = 2.64 mm2``, which at 3:4 is about 1.40 x 1.87 mm. Each side adds the 180 um pad cells,
+about 70 um for the bond pads, and the seal ring with its spacing, so the die is about 2.12 x 2.59 mm. These
+figures are replaced by those of the first placement.
+
+Arrangement
+~~~~~~~~~~~
+
+.. code-block:: text
+
+                     north pads (clk, rst_n, irq at the east end)
+   +---------------------------------------------------------------+
+   | [cap0 R0 ]     [cap1 R0 ]                                     |
+   |  channel 0      channel 1          tx_offset                  |
+   |                 channel 2          sequencer high             |
+   |                [cap2 MX ] pins up           [pat high MX] up  |
+   | rx units       [cap5 R0 ] pins down         [pat low R0] down | east
+   |  channel 3      channel 5          sequencer low              | pads
+   |  host, mbist    channel 4          tx_framer, tx_scramble     |
+   | [cap3 MX ]     [cap4 MX ]                                     |
+   +---------------------------------------------------------------+
+                     south pads (test and SPI at the east end)
+
+- No row holds more than two SRAMs. Three of them (1250 um) and two channels would leave no margin in a 1.40 mm
+  core.
+- Capture SRAMs 0 and 1 stand on the north core edge with their pins down, 3 and 4 on the south edge with their
+  pins up, both pairs flush with the west core edge. SRAMs 2 and 5 stand back to back in the middle below
+  SRAM 1, and the two pattern SRAMs back to back against the east core edge. Every SRAM's pins face the band of
+  logic that holds its user.
+- The receive units sit in the middle of the west side, next to the receive pads. The demapped counts reach the
+  north and south bands within about 500 um.
+- The transmit units sit in the east parts of both bands, next to the transmit pads, with the sequencer
+  engines facing their pattern SRAMs.
+- The SRAMs draw little current, so the middle row also keeps logic out of the centre of the die, which is
+  furthest from the supply pads.
+- No SRAM is rotated by 90 degrees, since their pins on the bottom edge would then be reached along the edge.
+- Signals route on Metal1 to Metal5.
+
+Pads
+~~~~
+
+61 pads: 43 signal pads, five core VDD and five core VSS pads, and four each of IOVDD and IOVSS. The order is
+given north to south on the west and east sides and west to east on the north and south sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 84
+
+   * - side
+     - pads
+     - order
+   * - west
+     - 21
+     - IOVDD, ``rx_data[15:8]``, VDD, VSS, ``rx_clk``, ``rx_data[7:0]``, IOVSS
+   * - east
+     - 21
+     - ``tx_data[15:8]``, ``tx_clk``, VDD, VSS, IOVDD, IOVSS, ``tx_data[7:0]``
+   * - north
+     - 8
+     - VDD, VSS, IOVDD, VDD, VSS, ``clk``, ``rst_n``, ``irq``
+   * - south
+     - 11
+     - VDD, VSS, IOVSS, IOVDD, IOVSS, ``scan_en``, ``test_mode``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+
+Power grid and IR budget
+------------------------
+
+- A core ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS pads.
+- Metal1 follow-pin rails, TopMetal1 vertical and TopMetal2 horizontal straps, and via stacks from Metal1 to
+  TopMetal1 feed the cells.
+- Metal5 straps cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and run in the channels beside the
+  SRAMs.
+
+The limit is 2% per rail at 1.25 times the virus current. Static drop is linear in current, so this is 1.6% at
+the virus current, which is what sign-off measures: 17.3 mV at the slow corner's 1.08 V. The 1.5% limit at
+clock buffers becomes 1.2%, or 13.0 mV. Sign-off feeds each net from its supply pads only. The strap pitch and
+width follow from the first power figure and IR map. Where the map shows a hot spot over the 22 one-cycle
+loops (16 offset accumulators and six NCOs), those loops are fenced under a denser strap pitch at lower local
+cell density, and clock buffers are kept off the hot spot.
+
+Test
+----
+
+- Scan: 16 chains from ``rx_data[i]`` to ``tx_data[i]``, stitched by location after global placement and
+  balanced within a few flops, all on ``clk`` in test mode. The pad-side multiplexers are in the RTL with their
+  chain-end inputs tied low. Flops are swapped to scan flops after the floorplan. No chain ends on a
+  synchronizer's first stage.
+- Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+- Memory BIST is started, masked and read over SPI, and must pass on the final netlist in simulation.
