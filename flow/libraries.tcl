@@ -1,0 +1,4 @@
+# LIBERTY
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}

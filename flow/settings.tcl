@@ -1,0 +1,81 @@
+# FLOORPLAN
+# The core is 2916 sites by 493 rows, taller than wide by about 4:3. Its corner lies on the 0.48 um track grid
+# in x and on a row boundary in y, so the 0.42 um tracks meet the rows.
+set core_area {359.52 362.88 1759.20 2226.42}
+set die_area {0 0 2118.72 2589.30}
+
+# Bond pads (70 um) and the seal ring margin (70 um) lie outside the pad ring.
+set io_offset 140.0
+set bondpad_offset {5.0 -70.0}
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Pads of each side, from south to north on the west and east and from west to east on the north and south
+set pads(west) {
+  u_pad_iovss_west
+  u_pad_rx_data_0 u_pad_rx_data_1 u_pad_rx_data_2 u_pad_rx_data_3
+  u_pad_rx_data_4 u_pad_rx_data_5 u_pad_rx_data_6 u_pad_rx_data_7
+  u_pad_rx_clk u_pad_vss_west u_pad_vdd_west
+  u_pad_rx_data_8 u_pad_rx_data_9 u_pad_rx_data_10 u_pad_rx_data_11
+  u_pad_rx_data_12 u_pad_rx_data_13 u_pad_rx_data_14 u_pad_rx_data_15
+  u_pad_iovdd_west
+}
+set pads(east) {
+  u_pad_tx_data_0 u_pad_tx_data_1 u_pad_tx_data_2 u_pad_tx_data_3
+  u_pad_tx_data_4 u_pad_tx_data_5 u_pad_tx_data_6 u_pad_tx_data_7
+  u_pad_iovss_east u_pad_iovdd_east u_pad_vss_east u_pad_vdd_east u_pad_tx_clk
+  u_pad_tx_data_8 u_pad_tx_data_9 u_pad_tx_data_10 u_pad_tx_data_11
+  u_pad_tx_data_12 u_pad_tx_data_13 u_pad_tx_data_14 u_pad_tx_data_15
+}
+set pads(north) {
+  u_pad_vdd_north_0 u_pad_vss_north_0 u_pad_iovdd_north u_pad_vdd_north_1 u_pad_vss_north_1
+  u_pad_clk u_pad_rst_n u_pad_irq
+}
+set pads(south) {
+  u_pad_vdd_south u_pad_vss_south u_pad_iovss_south_0 u_pad_iovdd_south u_pad_iovss_south_1
+  u_pad_scan_en u_pad_test_mode u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+}
+
+# SRAMs by instance name: the column (from the west core edge, or against the east one), the row and the
+# orientation. The kit's SRAMs have every signal pin on the bottom edge, so R0 faces the pins down and MX up.
+# Capture SRAMs 2 and 5, and the two pattern SRAMs, stand back to back in the middle of the core.
+set macro_plan {
+  {*g_channel?0?.u_channel?u_capture?u_macro  first  north        R0}
+  {*g_channel?1?.u_channel?u_capture?u_macro  second north        R0}
+  {*g_channel?2?.u_channel?u_capture?u_macro  second middle_upper MX}
+  {*g_channel?5?.u_channel?u_capture?u_macro  second middle_lower R0}
+  {*g_channel?3?.u_channel?u_capture?u_macro  first  south        MX}
+  {*g_channel?4?.u_channel?u_capture?u_macro  second south        MX}
+  {*u_tx_sequencer?u_pattern_high?u_macro     east   middle_upper MX}
+  {*u_tx_sequencer?u_pattern_low?u_macro      east   middle_lower R0}
+}
+
+# Keep-outs around each SRAM in um: the pin edge, then the other three edges
+set macro_halo_pins 6.0
+set macro_halo_sides 3.0
+
+# Signal routing layers
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# POWER GRID
+set core_ring_width 12.0
+set core_ring_spacing 3.0
+set core_ring_offset 4.0
+set rail_width 0.44
+set strap_width(TopMetal1) 6.0
+set strap_pitch(TopMetal1) 80.64
+set strap_width(TopMetal2) 6.0
+set strap_pitch(TopMetal2) 80.64
+set sram_strap_width 2.6
+set sram_strap_pitch 20.16
+
+# PLACEMENT
+set place_density 0.62
+
+# Utilization of cells and SRAMs over the core once placed, scan flops included. The clock tree and the
+# timing repairs add a few points on the way to the 56% of the routed chip.
+set placed_utilization {46.0 54.0}
+
+# SCAN
+set scan_chains 16
+set scan_balance 2
