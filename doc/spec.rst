@@ -227,8 +227,14 @@ offsets in every cycle.
   is found again one frame later at that offset, the aligner goes in frame. If not, the search resumes.
 - In frame: when the pattern is missing at its place in four frames in a row, the aligner goes OOF.
 - LOS forces OOF.
+- When several offsets match in one cycle, the lowest is taken. No other offset is searched while a match
+  is being confirmed.
 - LOF is set when OOF has lasted ``RX_CONTROL[15:8]`` frame times (each 14,580 ``clk`` cycles, counted in
   time, not words) without a break, and cleared when the aligner has been in frame for as long.
+
+``RX_STICKY`` bits are set when their condition starts, so they read 0 after reset although OOF holds from
+reset. ``RX_FRAMES`` counts frame starts passed in frame. A change of ``RX_STRUCTURE`` reaches the receive units
+at the next frame start, or at once while OOF, and restarts the paths of the groups whose type changed.
 
 The aligned words go on with their position in the frame. The descrambler uses the same sequence as the
 transmitter when ``RX_CONTROL[0]`` is 1.
@@ -276,6 +282,22 @@ against the accepted pointer, and N enabled (``1001``) or disabled (``0110``) by
    * - LOP
      - three equal valid values in a row, or new data: to NORM. Three AIS in a row: to AIS.
 
+A few rules settle what the table leaves open.
+
+- After reset each path is NORM with pointer 0 and not yet confirmed. A path is confirmed once its accepted
+  pointer has been received as a normal pointer. Until then an inverted-bit word counts as a new value, so a
+  path acquires by three equal values and counts no event.
+- A TU-3 pointer is read only while its AU-4 is NORM and confirmed.
+- Increments, decrements, new data and values taken by three equal values all count as a change of the
+  pointer for the three-frame rule. An increment or decrement within three frames of a change is ignored,
+  restarts the run of equal values and does not count towards LOP.
+- In AIS and LOP every value within range with N disabled is a valid value, and inverted bits are not
+  considered. New data taken from AIS or LOP is counted.
+- The count of eight for LOP takes invalid words and new values that do not complete three equal values.
+  AIS, normal, new data and justification words restart it.
+- Every entry into AIS or LOP from another state sets the alarm bits, AIS to LOP included.
+- While the aligner is OOF, the pointer states stand still.
+
 While an AU-4 is in AIS or LOP, its three TU-3 paths are held in AIS. Entering AIS or LOP sets the path's bit of
 ``PATH_ALARM`` and bit 2 of ``IRQ_STATUS``. A path in a SONET group's AU-4 position is not interpreted and
 stays NORM with pointer 0.
@@ -286,7 +308,9 @@ Demapping
 For each received word, the demapper gives every tributary the number of its information bits in the word,
 0 to 8: 8 for an information byte, 5 or 6 for an opportunity byte (6 when the majority of the row's C bits is
 0), and 0 otherwise. A tributary whose path is in AIS or LOP, or any tributary while OOF or LOS, gets 0. The
-counts of a word reach the channels on one ``rx_word_valid`` pulse. The demapper does not check the PRBS.
+counts of a word reach the channels on one ``rx_word_valid`` pulse, which comes for every received word,
+with zero counts while OOF. The C-bit majority is that of the last control byte of the tributary. The
+demapper does not check the PRBS.
 
 Analyzer channel
 ----------------

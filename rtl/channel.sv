@@ -1,6 +1,8 @@
 // Analyzer channel that measures the jitter of one demapped tributary
 module channel #(
-  parameter int INDEX = 0
+  // verilator lint_off UNUSEDPARAM
+  parameter int INDEX = 0   // channels are alike, the core numbers them
+  // verilator lint_on UNUSEDPARAM
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -12,7 +14,9 @@ module channel #(
   input  logic        rx_los,
   input  logic        rx_oof,
   input  logic        rx_lof,
-  input  logic [31:0] rx_structure,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] rx_structure,   // group kinds and tributary types only
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0] path_alarm,
   input  logic [15:0] path_increment,
   input  logic [15:0] path_decrement,
@@ -134,33 +138,16 @@ module channel #(
     end
   end
 
-  // DATAPATH CLOCK
-  // The datapath stops while the channel is disabled. It runs for the samples still in the filters, for
-  // the soft reset and for register writes that clear peaks or arm a record. Every other change of its
-  // state, a trigger included, needs the channel enabled.
-  logic datapath_clock;
-  logic datapath_on;
-  logic filter_busy;
-
-  assign datapath_on = enable || filter_busy || soft_reset || (reg_request && reg_write);
-
-  clock_gate u_clock_gate (
-    .clock       (clock),
-    .enable      (datapath_on),
-    .test_enable (scan_en),
-    .gated_clock (datapath_clock)
-  );
-
   // LOOP
   logic        sample;
   logic        hold_end;
-  logic        sample_stage;
   logic [31:0] phase;
   logic [31:0] frequency;
 
   channel_dpll u_dpll (
-    .clock              (datapath_clock),
+    .clock              (clock),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .clear              (soft_reset),
     .word               (word_taken),
     .restart            (restart),
@@ -171,53 +158,52 @@ module channel #(
     .integral_shift     (integral_shift),
     .sample             (sample),
     .hold_end           (hold_end),
-    .sample_stage       (sample_stage),
     .phase              (phase),
     .frequency          (frequency)
   );
 
   // FILTERS
-  logic        write_step;
+  logic [3:0]  filter_step;
+  logic        capture_step;
+  logic [31:0] capture_data;
   logic [31:0] wide;
   logic [31:0] high;
-  logic [31:0] capture_data;
 
   channel_filter u_filter (
-    .clock        (datapath_clock),
+    .clock        (clock),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .clear        (soft_reset),
-    .sample_stage (sample_stage),
+    .sample       (sample),
     .restart      (restart),
-    .e3           (active_e3),
+    .e3           (word_e3),
     .phase        (phase),
     .source       (source),
-    .busy         (filter_busy),
-    .write_step   (write_step),
+    .step         (filter_step),
+    .capture_step (capture_step),
+    .capture_data (capture_data),
     .wide         (wide),
-    .high         (high),
-    .capture_data (capture_data)
+    .high         (high)
   );
 
   // PEAKS
-  logic        peak_update;
-  logic [31:0] wide_max;
-  logic [31:0] wide_min;
-  logic [31:0] high_max;
-  logic [31:0] high_min;
-  logic        peaks_taken;
+  logic        peak_pending;
+  logic [2:0]  peak_select;
+  logic        peak_busy;
+  logic [31:0] peak_value;
 
   channel_peaks u_peaks (
-    .clock    (datapath_clock),
-    .reset_n  (reset_n),
-    .clear    (soft_reset || peak_clear),
-    .update   (peak_update),
-    .wide     (wide),
-    .high     (high),
-    .wide_max (wide_max),
-    .wide_min (wide_min),
-    .high_max (high_max),
-    .high_min (high_min),
-    .taken    (peaks_taken)
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .scan_en     (scan_en),
+    .clear       (soft_reset || peak_clear),
+    .pending     (peak_pending),
+    .step        (filter_step),
+    .wide        (wide),
+    .high        (high),
+    .read_select (peak_select),
+    .busy        (peak_busy),
+    .read_value  (peak_value)
   );
 
   // CAPTURE CONTROL
@@ -232,8 +218,9 @@ module channel #(
   logic       done_event;
 
   channel_capture u_capture_control (
-    .clock            (datapath_clock),
+    .clock            (clock),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .clear            (soft_reset),
     .enable           (enable),
     .one_shot         (one_shot),
@@ -249,10 +236,10 @@ module channel #(
     .trigger_event    (word_event && enable),
     .peak_clear       (peak_clear),
     .bist_busy        (bist_busy),
-    .write_step       (write_step),
+    .capture_step     (capture_step),
     .memory_write     (capture_write),
     .memory_address   (capture_address),
-    .peak_update      (peak_update),
+    .peak_pending     (peak_pending),
     .settling         (settling),
     .running          (running),
     .done             (done),
@@ -280,6 +267,7 @@ module channel #(
   channel_registers u_registers (
     .clock              (clock),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .reg_request        (reg_request),
     .reg_write          (reg_write),
     .reg_address        (reg_address),
@@ -302,11 +290,9 @@ module channel #(
     .status             (status),
     .trigger_address    (trigger_address),
     .frequency          (frequency),
-    .wide_max           (wide_max),
-    .wide_min           (wide_min),
-    .high_max           (high_max),
-    .high_min           (high_min),
-    .peaks_taken        (peaks_taken),
+    .peak_select        (peak_select),
+    .peak_busy          (peak_busy),
+    .peak_value         (peak_value),
     .bist_busy          (bist_busy),
     .capture_writing    (capture_write),
     .memory_read_data   (memory_read_data),

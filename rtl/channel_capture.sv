@@ -2,6 +2,7 @@
 module channel_capture (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        enable,
   input  logic        one_shot,
@@ -17,10 +18,10 @@ module channel_capture (
   input  logic        trigger_event,
   input  logic        peak_clear,
   input  logic        bist_busy,
-  input  logic        write_step,
+  input  logic        capture_step,
   output logic        memory_write,
   output logic [8:0]  memory_address,
-  output logic        peak_update,
+  output logic        peak_pending,
   output logic        settling,
   output logic        running,
   output logic        done,
@@ -36,11 +37,11 @@ module channel_capture (
   logic        recording;
   logic        trigger_waiting;
   logic        write_pending;
-  logic        peak_pending;
 
   // SAMPLE SELECTION
-  // A sample is kept or dropped at its word and takes its address then. Its filtered value reaches the memory
-  // six cycles later, and is dropped if BIST has taken the memory meanwhile, since the test overwrites it.
+  // A sample is kept or dropped at its word and takes its address then. Its value reaches the memory when the
+  // filters have it, and is dropped if BIST has taken the memory meanwhile, since the test overwrites it. A
+  // restart drops a sample still in flight, as a channel reset does.
   logic [15:0] settle_effective;
   logic        settling_now;
   logic        eligible;
@@ -78,9 +79,7 @@ module channel_capture (
       triggered        <= 1'b0;
       done             <= 1'b0;
       trigger_waiting  <= 1'b0;
-      trigger_address  <= '0;
       write_pending    <= 1'b0;
-      memory_address   <= '0;
       peak_pending     <= 1'b0;
     end else if (clear) begin
       settle_count     <= '0;
@@ -91,9 +90,7 @@ module channel_capture (
       triggered        <= 1'b0;
       done             <= 1'b0;
       trigger_waiting  <= 1'b0;
-      trigger_address  <= '0;
       write_pending    <= 1'b0;
-      memory_address   <= '0;
       peak_pending     <= 1'b0;
     end else begin
       // settling after a hold
@@ -132,8 +129,7 @@ module channel_capture (
         trigger_waiting <= 1'b0;
       end else begin
         if (take) begin
-          triggered       <= 1'b1;
-          trigger_address <= write_address;
+          triggered <= 1'b1;
         end
         if (triggered || take) begin
           record_count <= count_after;
@@ -153,22 +149,58 @@ module channel_capture (
 
       // sample in flight through the filters
       if (write) begin
-        write_pending  <= 1'b1;
-        memory_address <= write_address;
-      end else if (write_step) begin
+        write_pending <= 1'b1;
+      end else if (capture_step || restart) begin
         write_pending <= 1'b0;
       end
 
-      if (eligible && !peak_clear) begin
-        peak_pending <= 1'b1;
-      end else if (write_step || peak_clear) begin
+      if (restart || peak_clear) begin
         peak_pending <= 1'b0;
+      end else if (sample) begin
+        peak_pending <= eligible;
       end
     end
   end
 
-  assign memory_write = write_pending && write_step && !bist_busy;
-  assign peak_update  = peak_pending && write_step;
+  // ADDRESSES
+  // A take that a restart or an arm overrides sets no trigger address, as it sets no trigger.
+  logic address_clock;
+  logic trigger_clock;
+  logic trigger_load;
+
+  assign trigger_load = clear || (take && !arm && !(restart && recording));
+
+  clock_gate u_address_gate (
+    .clock       (clock),
+    .enable      (write && !clear),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  clock_gate u_trigger_gate (
+    .clock       (clock),
+    .enable      (trigger_load),
+    .test_enable (scan_en),
+    .gated_clock (trigger_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      memory_address <= '0;
+    end else begin
+      memory_address <= write_address;
+    end
+  end
+
+  always_ff @(posedge trigger_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      trigger_address <= '0;
+    end else begin
+      trigger_address <= clear ? 9'd0 : write_address;
+    end
+  end
+
+  assign memory_write = write_pending && capture_step && !bist_busy;
   assign settling     = settle_count != 16'd0;
   assign running      = enable && (!one_shot || recording);
 

@@ -2,6 +2,7 @@
 module channel_dpll (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        word,
   input  logic        restart,
@@ -12,7 +13,6 @@ module channel_dpll (
   input  logic [4:0]  integral_shift,
   output logic        sample,
   output logic        hold_end,
-  output logic        sample_stage,
   output logic [31:0] phase,
   output logic [31:0] frequency
 );
@@ -20,180 +20,358 @@ module channel_dpll (
   localparam logic [39:0] NOMINAL_DS3 = 40'd19304155;
   localparam logic [39:0] NOMINAL_E3  = 40'd14830230;
 
-  function automatic logic [79:0] compress(input logic [39:0] first, input logic [39:0] second,
-                                           input logic [39:0] third);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum   = first ^ second ^ third;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // The loop keeps P - N and G * 2^24 - P in place of N and G, so the measured phase and the phase error of a
-  // sample are ready in the cycle after its word without a further subtraction.
-  logic [39:0] nominal;
+  // The measured phase register keeps (P - N) / 8. N steps by Fn on every word and P by F, and F changes only
+  // at samples, so P - N moves by 8 * (F - Fn) from one sample to the next and is updated once a sample.
   logic [39:0] nco_phase;        // P
-  logic [39:0] measured_phase;   // P - N
-  logic [39:0] phase_error;      // G * 2^24 - P
-  logic [39:0] frequency_offset; // F - Fn
+  logic [15:0] gapped_phase;     // G
+  logic [39:0] frequency_word;   // F
+  logic [39:0] frequency_step;   // F - Fn for the next sample interval
   logic [55:0] integrator;       // Q
+  logic [36:0] measured_phase;   // (P - N) / 8 at the next sample
+  logic [55:0] error_shift;      // e * 2^16, shifted right four bits a cycle
   logic [2:0]  word_index;
   logic        was_held;
-  logic        stage_held;
-  logic        stage_active;
+  logic        started;
+
+  logic [39:0] nominal;
+  logic        restart_word;
+  logic        sample_word;
 
   assign nominal      = e3 ? NOMINAL_E3 : NOMINAL_DS3;
   assign hold_end     = word && !restart && was_held && !held;
   assign sample       = word && !restart && word_index == 3'd7;
-  assign stage_active = sample_stage && !(word && restart);
+  assign restart_word = word && restart;
+  assign sample_word  = sample;
 
-  // LOOP FILTER TERMS
-  logic [39:0] proportional;
-  logic [55:0] integral_step;
-  logic        integral_carry;
-  logic [15:0] integral_low;
-  logic [39:0] integral_high;
+  // SEQUENCE
+  // After a sample the shared adder forms e, advances the measured phase, and then adds the shifted error to
+  // Q and to the new frequency step as the shifter passes ki and kp. A restart clears Q, the measured phase
+  // and the step in the cycle after it.
+  typedef enum logic [2:0] {
+    IDLE,
+    ERROR,
+    MEASURE,
+    FIRST,
+    SECOND,
+    THIRD,
+    HOLD,
+    CLEAR
+  } state_t;
 
-  assign proportional  = 40'($signed(phase_error) >>> proportional_shift);
-  assign integral_step = 56'($signed({phase_error, 16'd0}) >>> integral_shift);
-  assign {integral_carry, integral_low} = {1'b0, integrator[15:0]} + {1'b0, integral_step[15:0]};
-  assign integral_high = integrator[55:16] + integral_step[55:16] + {39'd0, integral_carry};
+  // The smaller of kp and ki is reached first. Both shifts are kept as targets from the sample word on.
+  state_t      state;
+  logic [2:0]  position;         // shift of error_shift in steps of four bits
+  logic        kp_first;
+  logic [4:0]  first_target;
+  logic [4:0]  second_target;
+  logic        sample_held;
+  logic        at_first;
+  logic        at_second;
+  logic        frequency_load;
 
-  // FREQUENCY STEP
-  // Outside a sample stage the step is the held offset F - Fn. In a sample stage it is the new offset in
-  // carry-save form, so a word in the same cycle already advances by the new frequency.
-  logic [39:0] term_first;
-  logic [39:0] term_second;
-  logic [39:0] term_third;
-  logic        term_carry;
-  logic [39:0] step_sum;
-  logic [39:0] step_carry_row;
-  logic [39:0] step_carry;
+  assign at_first  = position == first_target[4:2];
+  assign at_second = position == second_target[4:2];
+  assign frequency_load = restart_word || sample_word;
 
+  // ADDER OPERATIONS
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_FREQUENCY,
+    OP_ERROR,
+    OP_MEASURE,
+    OP_COPY,
+    OP_INTEGRATE,
+    OP_STEP_SHIFT,
+    OP_STEP_KEPT,
+    OP_STEP_HELD
+  } operation_t;
+
+  operation_t  operation;
+  logic        shift;
+
+  // The operation follows the sequence state alone. When the sequence is idle the adder offers the next
+  // frequency word, which a sample word takes.
   always_comb begin
-    if (stage_active) begin
-      term_first  = stage_held ? 40'd0 : proportional;
-      term_second = integrator[55:16];
-      term_third  = stage_held ? 40'd0 : integral_step[55:16];
-      term_carry  = !stage_held && integral_carry;
-    end else begin
-      term_first  = frequency_offset;
-      term_second = 40'd0;
-      term_third  = 40'd0;
-      term_carry  = 1'b0;
-    end
-  end
-
-  // Bit 0 of a carry row is always zero, so the carry-in takes its place.
-  assign {step_carry_row, step_sum} = compress(term_first, term_second, term_third);
-  assign step_carry = step_carry_row | {39'd0, term_carry};
-
-  // NCO PHASE
-  logic [39:0] nco_second;
-  logic [39:0] nco_third;
-  logic [39:0] nco_sum;
-  logic [39:0] nco_carry;
-  logic [39:0] nco_sum_final;
-  logic [39:0] nco_carry_final;
-  logic [39:0] nco_next;
-
-  assign nco_second = restart ? phase_error : step_sum;
-  assign nco_third  = restart ? 40'd0 : step_carry;
-  assign {nco_carry, nco_sum} = compress(nco_phase, nco_second, nco_third);
-  assign {nco_carry_final, nco_sum_final} = compress(nco_sum, nco_carry, nominal);
-  assign nco_next = nco_sum_final + nco_carry_final;
-
-  // MEASURED PHASE
-  logic [39:0] measured_sum;
-  logic [39:0] measured_carry;
-  logic [39:0] measured_next;
-
-  assign {measured_carry, measured_sum} = compress(measured_phase, step_sum, step_carry);
-  assign measured_next = restart ? 40'd0 : measured_sum + measured_carry;
-
-  // PHASE ERROR
-  // Subtractions are folded into the tree as inverted rows. The constant 3 completes the three negations and
-  // a hold end adds 1 to complete the negation of P[23:0].
-  logic [39:0] error_base;
-  logic [39:0] error_count;
-  logic [39:0] error_step_sum;
-  logic [39:0] error_step_carry;
-  logic [39:0] error_sum_first;
-  logic [39:0] error_carry_first;
-  logic [39:0] error_sum_second;
-  logic [39:0] error_carry_second;
-  logic [39:0] error_sum_last;
-  logic [39:0] error_carry_last;
-  logic [39:0] error_next;
-
-  always_comb begin
-    if (restart) begin
-      error_base = 40'd0;
-    end else if (hold_end) begin
-      error_base = {16'hffff, ~nco_phase[23:0]};
-    end else begin
-      error_base = phase_error;
-    end
-  end
-
-  assign error_count      = {12'd0, held ? 4'd0 : bit_count, 21'd0, hold_end ? 3'd4 : 3'd3};
-  assign error_step_sum   = restart ? 40'd0 : step_sum;
-  assign error_step_carry = restart ? 40'd0 : step_carry;
-  assign {error_carry_first, error_sum_first}   = compress(error_base, error_count, ~error_step_sum);
-  assign {error_carry_second, error_sum_second} = compress(error_sum_first, error_carry_first, ~error_step_carry);
-  assign {error_carry_last, error_sum_last}     = compress(error_sum_second, error_carry_second, ~nominal);
-  assign error_next = error_sum_last + error_carry_last;
-
-  // REGISTERS
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      nco_phase        <= '0;
-      measured_phase   <= '0;
-      phase_error      <= '0;
-      frequency_offset <= '0;
-      integrator       <= '0;
-      word_index       <= '0;
-      was_held         <= 1'b0;
-      sample_stage     <= 1'b0;
-      stage_held       <= 1'b0;
-    end else if (clear) begin
-      nco_phase        <= '0;
-      measured_phase   <= '0;
-      phase_error      <= '0;
-      frequency_offset <= '0;
-      integrator       <= '0;
-      word_index       <= '0;
-      was_held         <= 1'b0;
-      sample_stage     <= 1'b0;
-      stage_held       <= 1'b0;
-    end else begin
-      if (word) begin
-        nco_phase      <= nco_next;
-        measured_phase <= measured_next;
-        phase_error    <= error_next;
-        word_index     <= restart ? 3'd1 : word_index + 3'd1;
-        was_held       <= held;
+    operation = OP_NONE;
+    shift     = 1'b0;
+    case (state)
+      IDLE: begin
+        operation = OP_FREQUENCY;
       end
-
-      if (word && restart) begin
-        frequency_offset <= '0;
-        integrator       <= '0;
-      end else if (stage_active) begin
-        frequency_offset <= step_sum + step_carry;
-        if (!stage_held) begin
-          integrator <= {integral_high, integral_low};
+      ERROR: begin
+        operation = OP_ERROR;
+      end
+      MEASURE: begin
+        operation = OP_MEASURE;
+        shift     = !sample_held && !at_first;
+      end
+      FIRST: begin
+        if (at_first) begin
+          operation = kp_first ? OP_COPY : OP_INTEGRATE;
+        end else begin
+          shift = 1'b1;
         end
       end
-
-      sample_stage <= sample;
-      if (sample) begin
-        stage_held <= held;
+      SECOND: begin
+        if (at_second) begin
+          operation = kp_first ? OP_INTEGRATE : OP_STEP_SHIFT;
+        end else begin
+          shift = 1'b1;
+        end
       end
+      THIRD: begin
+        operation = OP_STEP_KEPT;
+      end
+      HOLD: begin
+        operation = OP_STEP_HELD;
+      end
+      default: ;
+    endcase
+  end
+
+  // SHARED ADDER
+  // Forty-bit quantities sit in bits 55 to 16, so Q is the only operand with low bits. The subtraction of P
+  // takes its carry through sixteen low ones.
+  logic [1:0]  shift_remainder;
+  logic [55:0] shifted_error;
+  logic [55:0] operand_a;
+  logic [55:0] operand_b;
+  logic        carry_in;
+  logic [55:0] loop_sum;
+
+  assign shift_remainder = state == FIRST ? first_target[1:0] : second_target[1:0];
+
+  always_comb begin
+    case (shift_remainder)
+      2'd0:    shifted_error = error_shift;
+      2'd1:    shifted_error = {{1{error_shift[55]}}, error_shift[55:1]};
+      2'd2:    shifted_error = {{2{error_shift[55]}}, error_shift[55:2]};
+      default: shifted_error = {{3{error_shift[55]}}, error_shift[55:3]};
+    endcase
+  end
+
+  always_comb begin
+    operand_a = '0;
+    operand_b = '0;
+    carry_in  = 1'b0;
+    case (operation)
+      OP_FREQUENCY: begin
+        operand_a = {nominal, 16'd0};
+        operand_b = {frequency_step, 16'd0};
+      end
+      OP_ERROR: begin
+        operand_a = {gapped_phase, 40'd0};
+        operand_b = {~nco_phase, 16'hffff};
+        carry_in  = 1'b1;
+      end
+      OP_MEASURE: begin
+        operand_a = {3'd0, measured_phase, 16'd0};
+        operand_b = {frequency_step, 16'd0};
+      end
+      OP_COPY: begin
+        operand_b = {shifted_error[55:16], 16'd0};
+      end
+      OP_INTEGRATE: begin
+        operand_a = integrator;
+        operand_b = shifted_error;
+      end
+      OP_STEP_SHIFT: begin
+        operand_a = {integrator[55:16], 16'd0};
+        operand_b = {shifted_error[55:16], 16'd0};
+      end
+      OP_STEP_KEPT: begin
+        operand_a = {integrator[55:16], 16'd0};
+        operand_b = {frequency_step, 16'd0};
+      end
+      OP_STEP_HELD: begin
+        operand_a = {integrator[55:16], 16'd0};
+      end
+      default: ;
+    endcase
+  end
+
+  assign loop_sum = operand_a + operand_b + {55'd0, carry_in};
+
+  // SEQUENCE STATE
+  // A restart word ends any sequence, and a sample word starts one. Samples are at least 14 cycles apart and
+  // the longest sequence takes 12, so a sample word finds the sequence idle.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state    <= IDLE;
+      position <= '0;
+    end else if (clear) begin
+      state    <= IDLE;
+      position <= '0;
+    end else begin
+      if (restart_word) begin
+        state <= CLEAR;
+      end else if (sample_word) begin
+        state <= ERROR;
+      end else begin
+        case (state)
+          ERROR:   state <= MEASURE;
+          MEASURE: state <= sample_held ? HOLD : FIRST;
+          FIRST:   state <= at_first ? SECOND : FIRST;
+          SECOND:  state <= at_second ? (kp_first ? THIRD : IDLE) : SECOND;
+          default: state <= IDLE;
+        endcase
+      end
+
+      if (operation == OP_ERROR) begin
+        position <= '0;
+      end else if (shift) begin
+        position <= position + 3'd1;
+      end
+    end
+  end
+
+  // WORD REGISTERS
+  logic        word_clock;
+  logic [15:0] gapped_base;
+  logic [39:0] start_phase;
+
+  // A restart sets P to G * 2^24 and adds the nominal word, which is below 2^25.
+  assign gapped_base = hold_end ? nco_phase[39:24] : gapped_phase;
+  assign start_phase = {gapped_phase + {15'd0, nominal[24]}, nominal[23:0]};
+
+  clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (word),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      nco_phase    <= '0;
+      gapped_phase <= '0;
+      word_index   <= '0;
+      was_held     <= 1'b0;
+    end else begin
+      nco_phase    <= restart ? start_phase : nco_phase + frequency_word;
+      gapped_phase <= gapped_base + {12'd0, held ? 4'd0 : bit_count};
+      word_index   <= restart ? 3'd1 : word_index + 3'd1;
+      was_held     <= held;
+    end
+  end
+
+  // FREQUENCY WORD
+  // The gains and the hold of a sample are kept with its frequency change.
+  logic frequency_clock;
+
+  clock_gate u_frequency_gate (
+    .clock       (clock),
+    .enable      (frequency_load),
+    .test_enable (scan_en),
+    .gated_clock (frequency_clock)
+  );
+
+  always_ff @(posedge frequency_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frequency_word <= '0;
+      kp_first       <= 1'b0;
+      first_target   <= '0;
+      second_target  <= '0;
+      sample_held    <= 1'b0;
+    end else begin
+      frequency_word <= restart ? nominal : loop_sum[55:16];
+      kp_first       <= proportional_shift < integral_shift;
+      first_target   <= proportional_shift < integral_shift ? proportional_shift : integral_shift;
+      second_target  <= proportional_shift < integral_shift ? integral_shift : proportional_shift;
+      sample_held    <= held;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      started <= 1'b0;
+    end else if (clear) begin
+      started <= 1'b0;
+    end else if (restart_word) begin
+      started <= 1'b1;
+    end
+  end
+
+  // ERROR SHIFTER
+  logic shifter_clock;
+  logic load_error;
+
+  assign load_error = operation == OP_ERROR;
+
+  clock_gate u_shifter_gate (
+    .clock       (clock),
+    .enable      (load_error || shift),
+    .test_enable (scan_en),
+    .gated_clock (shifter_clock)
+  );
+
+  always_ff @(posedge shifter_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_shift <= '0;
+    end else if (load_error) begin
+      error_shift <= {loop_sum[55:16], 16'd0};
+    end else begin
+      error_shift <= {{4{error_shift[55]}}, error_shift[55:4]};
+    end
+  end
+
+  // LOOP FILTER STATE
+  logic clearing;
+  logic integrator_clock;
+  logic measure_clock;
+  logic step_clock;
+
+  assign clearing = state == CLEAR;
+
+  clock_gate u_integrator_gate (
+    .clock       (clock),
+    .enable      (operation == OP_INTEGRATE || clearing),
+    .test_enable (scan_en),
+    .gated_clock (integrator_clock)
+  );
+
+  clock_gate u_measure_gate (
+    .clock       (clock),
+    .enable      (operation == OP_MEASURE || clearing),
+    .test_enable (scan_en),
+    .gated_clock (measure_clock)
+  );
+
+  clock_gate u_step_gate (
+    .clock       (clock),
+    .enable      (operation == OP_COPY || operation == OP_STEP_SHIFT || operation == OP_STEP_KEPT
+                  || operation == OP_STEP_HELD || clearing),
+    .test_enable (scan_en),
+    .gated_clock (step_clock)
+  );
+
+  always_ff @(posedge integrator_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      integrator <= '0;
+    end else begin
+      integrator <= loop_sum;
+    end
+  end
+
+  always_ff @(posedge measure_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      measured_phase <= '0;
+    end else begin
+      measured_phase <= loop_sum[52:16];
+    end
+  end
+
+  always_ff @(posedge step_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frequency_step <= '0;
+    end else begin
+      frequency_step <= loop_sum[55:16];
     end
   end
 
   // OUTPUTS
-  assign frequency = 32'((nominal + frequency_offset) >> 8);
-  assign phase     = measured_phase[39:8];
+  // Before the first word after a reset the register shows the nominal word of the selected type.
+  assign phase     = measured_phase[36:5];
+  assign frequency = started ? frequency_word[39:8] : nominal[39:8];
 
 endmodule

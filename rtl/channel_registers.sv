@@ -2,11 +2,14 @@
 module channel_registers (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        reg_request,
   input  logic        reg_write,
-  input  logic [15:0] reg_address,
-  input  logic [31:0] reg_write_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0] reg_address,      // the host has decoded the upper bits
+  input  logic [31:0] reg_write_data,   // no register is wider than 16 bits
+  // verilator lint_on UNUSEDSIGNAL
   output logic        reg_ack,
   output logic [31:0] reg_read_data,
 
@@ -27,11 +30,9 @@ module channel_registers (
   input  logic [31:0] status,
   input  logic [8:0]  trigger_address,
   input  logic [31:0] frequency,
-  input  logic [31:0] wide_max,
-  input  logic [31:0] wide_min,
-  input  logic [31:0] high_max,
-  input  logic [31:0] high_min,
-  input  logic        peaks_taken,
+  output logic [2:0]  peak_select,
+  input  logic        peak_busy,
+  input  logic [31:0] peak_value,
 
   input  logic        bist_busy,
   input  logic        capture_writing,
@@ -50,12 +51,6 @@ module channel_registers (
   localparam logic [5:0] CH_TRIGGER_ADDRESS = 6'h07;
   localparam logic [5:0] CH_FREQUENCY       = 6'h08;
   localparam logic [5:0] CH_PEAK_CLEAR      = 6'h09;
-  localparam logic [5:0] WIDE_MAX           = 6'h10;
-  localparam logic [5:0] WIDE_MIN           = 6'h11;
-  localparam logic [5:0] WIDE_PP            = 6'h12;
-  localparam logic [5:0] HIGH_MAX           = 6'h13;
-  localparam logic [5:0] HIGH_MIN           = 6'h14;
-  localparam logic [5:0] HIGH_PP            = 6'h15;
 
   // DECODE
   // The host sends only this channel's ranges, so bit 13 tells the capture memory from the registers.
@@ -74,84 +69,120 @@ module channel_registers (
   assign peak_clear       = register_write && offset == CH_PEAK_CLEAR;
 
   // CONTROL REGISTERS
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic [5:0] write_enable;
+  logic [5:0] register_clock;
+
+  for (genvar i = 0; i < 6; i++) begin : g_write
+    assign write_enable[i] = register_write && offset == 6'(i);
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (write_enable[i]),
+      .test_enable (scan_en),
+      .gated_clock (register_clock[i])
+    );
+  end
+
+  always_ff @(posedge register_clock[0] or negedge reset_n) begin
     if (!reset_n) begin
-      enable             <= 1'b0;
-      tributary          <= '0;
-      source             <= '0;
-      one_shot           <= 1'b0;
+      enable    <= 1'b0;
+      tributary <= '0;
+      source    <= '0;
+      one_shot  <= 1'b0;
+    end else begin
+      enable    <= reg_write_data[0];
+      tributary <= reg_write_data[4:1];
+      source    <= reg_write_data[6:5];
+      one_shot  <= reg_write_data[7];
+    end
+  end
+
+  always_ff @(posedge register_clock[1] or negedge reset_n) begin
+    if (!reset_n) begin
       proportional_shift <= 5'd16;
       integral_shift     <= 5'd31;
-      decimation         <= '0;
-      pretrigger         <= '0;
-      trigger_mask       <= 4'h7;
-      settle_samples     <= 16'd1024;
-    end else if (register_write) begin
-      case (offset)
-        CH_CONTROL: begin
-          enable    <= reg_write_data[0];
-          tributary <= reg_write_data[4:1];
-          source    <= reg_write_data[6:5];
-          one_shot  <= reg_write_data[7];
-        end
-        CH_GAINS: begin
-          proportional_shift <= reg_write_data[4:0];
-          integral_shift     <= reg_write_data[12:8];
-        end
-        CH_DECIMATION: decimation     <= reg_write_data[8:0];
-        CH_PRETRIGGER: pretrigger     <= reg_write_data[8:0];
-        CH_TRIGGER:    trigger_mask   <= reg_write_data[3:0];
-        CH_SETTLE:     settle_samples <= reg_write_data[15:0];
-        default: ;
-      endcase
+    end else begin
+      proportional_shift <= reg_write_data[4:0];
+      integral_shift     <= reg_write_data[12:8];
+    end
+  end
+
+  always_ff @(posedge register_clock[2] or negedge reset_n) begin
+    if (!reset_n) begin
+      decimation <= '0;
+    end else begin
+      decimation <= reg_write_data[8:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[3] or negedge reset_n) begin
+    if (!reset_n) begin
+      pretrigger <= '0;
+    end else begin
+      pretrigger <= reg_write_data[8:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[4] or negedge reset_n) begin
+    if (!reset_n) begin
+      trigger_mask <= 4'h7;
+    end else begin
+      trigger_mask <= reg_write_data[3:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[5] or negedge reset_n) begin
+    if (!reset_n) begin
+      settle_samples <= 16'd1024;
+    end else begin
+      settle_samples <= reg_write_data[15:0];
     end
   end
 
   // REGISTER READ
-  // A read takes the registered offset in the cycle after the request, so the address from the host reaches
-  // no arithmetic.
+  // A read takes the registered offset from the cycle after the request. A peak read waits while a sample
+  // updates the peaks, which share their subtractor with the peak-to-peak value.
   logic        register_read;
   logic [5:0]  read_offset;
-  logic [31:0] band_max;
-  logic [31:0] band_min;
-  logic [31:0] peak_to_peak;
+  logic        peak_read;
+  logic        read_ready;
   logic [31:0] register_value;
+
+  assign peak_read   = read_offset[5:3] == 3'b010 && read_offset[2:0] < 3'd6;
+  assign read_ready  = register_read && !(peak_read && peak_busy);
+  assign peak_select = read_offset[2:0];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       register_read <= 1'b0;
       read_offset   <= '0;
     end else begin
-      register_read <= register_access && !reg_write;
-      if (register_access) begin
-        read_offset <= offset;
+      if (register_access && !reg_write) begin
+        register_read <= 1'b1;
+        read_offset   <= offset;
+      end else if (read_ready) begin
+        register_read <= 1'b0;
       end
     end
   end
 
-  assign band_max     = read_offset[2] ? high_max : wide_max;
-  assign band_min     = read_offset[2] ? high_min : wide_min;
-  assign peak_to_peak = peaks_taken ? band_max - band_min : 32'd0;
-
   always_comb begin
-    case (read_offset)
-      CH_CONTROL:         register_value = {24'd0, one_shot, source, tributary, enable};
-      CH_GAINS:           register_value = {19'd0, integral_shift, 3'd0, proportional_shift};
-      CH_DECIMATION:      register_value = {23'd0, decimation};
-      CH_PRETRIGGER:      register_value = {23'd0, pretrigger};
-      CH_TRIGGER:         register_value = {28'd0, trigger_mask};
-      CH_SETTLE:          register_value = {16'd0, settle_samples};
-      CH_STATUS:          register_value = status;
-      CH_TRIGGER_ADDRESS: register_value = {23'd0, trigger_address};
-      CH_FREQUENCY:       register_value = frequency;
-      WIDE_MAX:           register_value = wide_max;
-      WIDE_MIN:           register_value = wide_min;
-      WIDE_PP:            register_value = peak_to_peak;
-      HIGH_MAX:           register_value = high_max;
-      HIGH_MIN:           register_value = high_min;
-      HIGH_PP:            register_value = peak_to_peak;
-      default:            register_value = 32'd0;
-    endcase
+    if (peak_read) begin
+      register_value = peak_value;
+    end else begin
+      case (read_offset)
+        CH_CONTROL:         register_value = {24'd0, one_shot, source, tributary, enable};
+        CH_GAINS:           register_value = {19'd0, integral_shift, 3'd0, proportional_shift};
+        CH_DECIMATION:      register_value = {23'd0, decimation};
+        CH_PRETRIGGER:      register_value = {23'd0, pretrigger};
+        CH_TRIGGER:         register_value = {28'd0, trigger_mask};
+        CH_SETTLE:          register_value = {16'd0, settle_samples};
+        CH_STATUS:          register_value = status;
+        CH_TRIGGER_ADDRESS: register_value = {23'd0, trigger_address};
+        CH_FREQUENCY:       register_value = frequency;
+        default:            register_value = 32'd0;
+      endcase
+    end
   end
 
   // CAPTURE MEMORY READ
@@ -181,8 +212,8 @@ module channel_registers (
   // ACKNOWLEDGE
   logic ack_next;
 
-  assign ack_next = (register_access && reg_write) || register_read || (memory_access && (reg_write || bist_busy))
-                  || read_refused || read_wait[1];
+  assign ack_next = register_write || read_ready || (memory_access && (reg_write || bist_busy)) || read_refused
+                  || read_wait[1];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -194,7 +225,7 @@ module channel_registers (
       bist_conflict <= (memory_access && bist_busy) || read_refused;
       if (read_wait[1]) begin
         reg_read_data <= memory_read_data;
-      end else if (register_read) begin
+      end else if (read_ready) begin
         reg_read_data <= register_value;
       end else begin
         reg_read_data <= '0;

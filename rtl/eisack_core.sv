@@ -92,6 +92,7 @@ module eisack_core
     .reset_n                   (reset_n),
     .spi_clock                 (spi_clock),
     .spi_reset_n               (spi_reset_n),
+    .test_mode                 (test_mode),
     .spi_cs_n                  (spi_cs_n),
     .spi_mosi                  (spi_mosi),
     .spi_miso                  (spi_miso),

@@ -6,6 +6,7 @@ module host
   input  logic                       reset_n,
   input  logic                       spi_clock,
   input  logic                       spi_reset_n,
+  input  logic                       test_mode,
   input  logic                       spi_cs_n,
   input  logic                       spi_mosi,
   output logic                       spi_miso,
@@ -70,6 +71,7 @@ module host
   host_spi u_spi (
     .spi_clock         (spi_clock),
     .spi_reset_n       (spi_reset_n),
+    .test_mode         (test_mode),
     .spi_cs_n          (spi_cs_n),
     .spi_mosi          (spi_mosi),
     .spi_miso          (spi_miso),

@@ -2,6 +2,7 @@
 module host_spi (
   input  logic        spi_clock,
   input  logic        spi_reset_n,
+  input  logic        test_mode,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -28,7 +29,9 @@ module host_spi (
   // The select holds the bit counter, the command and the output register in reset between frames.
   // The request toggle, the request fields and the input shift register stay outside it, so a frame
   // is never issued twice and its fields stay stable until the next frame.
-  assign frame_reset_n = spi_reset_n & !spi_cs_n;
+  // In test mode the chip reset alone drives these flops, so that the scan chains through them shift
+  // whatever level spi_cs_n has.
+  assign frame_reset_n = test_mode ? spi_reset_n : spi_reset_n & !spi_cs_n;
 
   // BIT COUNTER
   always_ff @(posedge spi_clock or negedge frame_reset_n) begin
