@@ -34,6 +34,7 @@
     "rtl/tx_framer_registers.sv",
     "rtl/tx_lane.sv",
     "rtl/tx_offset.sv",
+    "rtl/tx_path_ring.sv",
     "rtl/tx_pattern_engine.sv",
     "rtl/tx_scramble.sv",
     "rtl/tx_sequencer.sv"

@@ -319,6 +319,7 @@ module eisack_core
   tx_offset u_tx_offset (
     .clock           (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .soft_reset_tx   (soft_reset_tx),
     .reg_request     (reg_request_tx_offset),
     .reg_write       (reg_write),
@@ -340,6 +341,7 @@ module eisack_core
   tx_sequencer u_tx_sequencer (
     .clock                 (clk),
     .reset_n               (reset_n),
+    .scan_en               (scan_en),
     .soft_reset_tx         (soft_reset_tx),
     .reg_request           (reg_request_tx_sequencer),
     .reg_write             (reg_write),
@@ -374,6 +376,7 @@ module eisack_core
   tx_framer u_tx_framer (
     .clock              (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .soft_reset_tx      (soft_reset_tx),
     .reg_request        (reg_request_tx_framer),
     .reg_write          (reg_write),

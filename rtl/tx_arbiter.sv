@@ -2,6 +2,7 @@
 module tx_arbiter (
   input  logic       clock,
   input  logic       reset_n,
+  input  logic       scan_en,
   input  logic       clear,              // transmit reset or path restart
   input  logic       used,               // 0 for the AU-4 position of a SONET group
   input  logic       offset_increment,
@@ -57,7 +58,6 @@ module tx_arbiter (
   always_comb begin
     source = SOURCE_NONE;
     decision_action = ACTION_NONE;
-    decision_value = host_pointer;
     if (spacing == 2'd3) begin
       if (host_pending) begin
         source = SOURCE_HOST;
@@ -65,13 +65,15 @@ module tx_arbiter (
       end else if (pattern_pending != ACTION_NONE) begin
         source = SOURCE_PATTERN;
         decision_action = pattern_pending;
-        decision_value = pattern_pointer;
       end else if (offset_pending) begin
         source = SOURCE_OFFSET;
         decision_action = offset_down ? ACTION_DECREMENT : ACTION_INCREMENT;
       end
     end
   end
+
+  // Only a new pointer carries a value, and the host's goes first.
+  assign decision_value = host_pending ? host_pointer : pattern_pointer;
 
   // ARRIVALS
   // In one cycle the take comes first, then the offset, pattern and host arrivals in that order.
@@ -125,9 +127,7 @@ module tx_arbiter (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       host_pending <= 1'b0;
-      host_pointer <= '0;
       pattern_pending <= ACTION_NONE;
-      pattern_pointer <= '0;
       offset_pending <= 1'b0;
       offset_down <= 1'b0;
       spacing <= 2'd3;
@@ -141,12 +141,6 @@ module tx_arbiter (
       pattern_pending <= pattern_next;
       offset_pending <= offset_next;
       offset_down <= offset_down_next;
-      if (host_store) begin
-        host_pointer <= host_value;
-      end
-      if (pattern_store) begin
-        pattern_pointer <= pattern_value;
-      end
       if (take) begin
         if (decision_action != ACTION_NONE) begin
           spacing <= 2'd0;
@@ -154,6 +148,41 @@ module tx_arbiter (
           spacing <= spacing + 2'd1;
         end
       end
+    end
+  end
+
+  // POINTER VALUES
+  // Each value register loads only with its request, through its own clock gate.
+  logic host_clock;
+  logic pattern_clock;
+
+  clock_gate u_host_gate (
+    .clock      (clock),
+    .enable     (host_store),
+    .test_enable(scan_en),
+    .gated_clock(host_clock)
+  );
+
+  clock_gate u_pattern_gate (
+    .clock      (clock),
+    .enable     (pattern_store),
+    .test_enable(scan_en),
+    .gated_clock(pattern_clock)
+  );
+
+  always_ff @(posedge host_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      host_pointer <= '0;
+    end else begin
+      host_pointer <= host_value;
+    end
+  end
+
+  always_ff @(posedge pattern_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pattern_pointer <= '0;
+    end else begin
+      pattern_pointer <= pattern_value;
     end
   end
 

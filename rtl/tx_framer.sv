@@ -4,6 +4,7 @@ module tx_framer
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic                 soft_reset_tx,
   input  logic                 reg_request,
   input  logic                 reg_write,
@@ -33,10 +34,8 @@ module tx_framer
   logic [6:0]                column_third;    // group column / 3, 0 to 89
   logic [1:0]                column_phase;    // group column % 3
   logic                      half;            // groups 0 and 1, or 2 and 3
-  logic [3:0]                launch_row;      // word in the second slot, launched at its end
-  logic [6:0]                launch_column_third;
-  logic [1:0]                launch_column_phase;
-  logic                      launch_half;
+  logic                      row_start;       // first word of a row
+  logic [3:0]                launch_row;      // row of the word in the second slot, launched at its end
   logic                      last_word;
   logic                      first_word;
   logic [3:0]                structure_sonet;
@@ -47,6 +46,7 @@ module tx_framer
   logic [3:0]                clear_high;
   logic [11:0]               clear_low;
   logic [NUM_PATHS-1:0]      clear_path;
+  logic [NUM_PATHS-1:0]      restart;
   logic [NUM_PATHS-1:0]      used;
   logic [NUM_PATHS-1:0]      tributary_unit;   // TU-3, maximum pointer 764
   logic [NUM_PATHS-1:0]      pattern_in_range;
@@ -54,36 +54,31 @@ module tx_framer
   logic [NUM_PATHS-1:0]      take;
   logic [NUM_PATHS-1:0][1:0] decision_action;
   logic [NUM_PATHS-1:0][9:0] decision_value;
-  logic [NUM_PATHS-1:0][9:0] pointer;
   logic [NUM_PATHS-1:0]      event_increment;
   logic [NUM_PATHS-1:0]      event_decrement;
   logic [NUM_PATHS-1:0]      event_new_data;
+  logic [NUM_PATHS-1:0]      counted;
   logic [NUM_PATHS-1:0]      dropped;
   logic [NUM_PATHS-1:0]      host_request;
   logic [9:0]                host_value;
-  logic [1:0][7:0]           line_byte;
-  logic [1:0][1:0]           lane_high_take;
-  logic [1:0][5:0]           lane_low_take;
-  logic [1:0][1:0][9:0]      lane_high_pointer;
-  logic [1:0][5:0][9:0]      lane_low_pointer;
-  logic [1:0][1:0][1:0]      lane_high_decision_action;
-  logic [1:0][1:0][9:0]      lane_high_decision_value;
-  logic [1:0][5:0][1:0]      lane_low_decision_action;
-  logic [1:0][5:0][9:0]      lane_low_decision_value;
-  logic [1:0][1:0]           lane_sonet;
-  logic [1:0][5:0]           lane_e3;
-  logic [1:0][1:0]           lane_restart_sonet;
-  logic [1:0][1:0]           lane_clear_high;
-  logic [1:0][5:0]           lane_clear_low;
+  logic                      clear_events;
+  logic                      clear_done;
+  logic [3:0]                read_path;
+  logic [9:0]                read_pointer;
+  logic [23:0]               read_events;
 
   // FRAME POSITION
-  // The lanes build a word in two slots of three cycles. The position is the word in the first slot, and moves
-  // on at each launch. The transmit reset holds it at word 1, while the second slot holds word 0, which is then
-  // the first word launched after the release.
+  // A word spends two slots of three cycles in the lane. The position is the word in the first slot, and
+  // moves on at each launch. The transmit reset holds it at word 1, whose bytes are those of word 0, so the
+  // word launched first after the release is word 0.
   assign launch = word_phase == 2'd0;
   assign advance = launch && !soft_reset_tx;
-  assign last_word = launch_row == 4'd8 && launch_column_third == 7'd89 && launch_column_phase == 2'd2 && launch_half;
-  assign first_word = launch_row == 4'd0 && launch_column_third == 7'd0 && launch_column_phase == 2'd0 && !launch_half;
+
+  // The word in the second slot is the one before the position, so its marks follow from the position.
+  assign row_start = column_third == 7'd0 && column_phase == 2'd0 && !half;
+  assign launch_row = !row_start ? row : row == 4'd0 ? 4'd8 : row - 4'd1;
+  assign last_word = row == 4'd0 && row_start;
+  assign first_word = row == 4'd0 && column_third == 7'd0 && column_phase == 2'd0 && half;
   assign frame_boundary = advance && last_word;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -113,25 +108,6 @@ module tx_framer
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      launch_row <= '0;
-      launch_column_third <= '0;
-      launch_column_phase <= '0;
-      launch_half <= 1'b0;
-    end else if (soft_reset_tx) begin
-      launch_row <= '0;
-      launch_column_third <= '0;
-      launch_column_phase <= '0;
-      launch_half <= 1'b0;
-    end else if (advance) begin
-      launch_row <= row;
-      launch_column_third <= column_third;
-      launch_column_phase <= column_phase;
-      launch_half <= half;
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
       frame_start <= 1'b0;
     end else begin
       frame_start <= advance && first_word;
@@ -140,11 +116,20 @@ module tx_framer
 
   // STRUCTURE
   // A new TX_STRUCTURE takes effect at the frame start, and the paths whose type changes restart.
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic structure_clock;
+
+  clock_gate u_structure_gate (
+    .clock      (clock),
+    .enable     (soft_reset_tx || frame_boundary),
+    .test_enable(scan_en),
+    .gated_clock(structure_clock)
+  );
+
+  always_ff @(posedge structure_clock or negedge reset_n) begin
     if (!reset_n) begin
       sonet <= '0;
       e3 <= '0;
-    end else if (soft_reset_tx || frame_boundary) begin
+    end else begin
       sonet <= structure_sonet;
       e3 <= structure_e3;
     end
@@ -190,6 +175,7 @@ module tx_framer
     tx_arbiter u_arbiter (
       .clock           (clock),
       .reset_n         (reset_n),
+      .scan_en         (scan_en),
       .clear           (clear_path[p]),
       .used            (used[p]),
       .offset_increment(offset_increment[p]),
@@ -211,69 +197,47 @@ module tx_framer
     );
   end
 
-  // LANES
-  // Lane l builds byte l of each word, so it serves group l in the first half of a column and group 2 + l
-  // in the second. Its tributary 3 * h + s is tributary 6 * h + 3 * l + s of the line.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int h = 0; h < 2; h++) begin
-        lane_sonet[l][h] = sonet[2*h+l];
-        lane_restart_sonet[l][h] = structure_sonet[2*h+l];
-        lane_clear_high[l][h] = clear_high[2*h+l];
-        lane_high_decision_action[l][h] = decision_action[2*h+l];
-        lane_high_decision_value[l][h] = decision_value[2*h+l];
-        pointer[2*h+l] = lane_high_pointer[l][h];
-        take[2*h+l] = lane_high_take[l][h];
-        for (int s = 0; s < 3; s++) begin
-          lane_e3[l][3*h+s] = e3[6*h+3*l+s];
-          lane_clear_low[l][3*h+s] = clear_low[6*h+3*l+s];
-          lane_low_decision_action[l][3*h+s] = decision_action[4+6*h+3*l+s];
-          lane_low_decision_value[l][3*h+s] = decision_value[4+6*h+3*l+s];
-          pointer[4+6*h+3*l+s] = lane_low_pointer[l][3*h+s];
-          take[4+6*h+3*l+s] = lane_low_take[l][3*h+s];
-        end
-      end
-    end
-  end
+  // LANE
+  // The lane restarts the paths whose type changes at a frame start. It clears all of them by itself in the
+  // transmit reset.
+  assign counted = event_increment | event_decrement | event_new_data;
+  assign restart = frame_boundary ? clear_path : '0;
 
-  for (genvar l = 0; l < 2; l++) begin : g_lane
-    tx_lane u_lane (
-      .clock               (clock),
-      .reset_n             (reset_n),
-      .word_phase          (word_phase),
-      .first_word          (soft_reset_tx),
-      .row                 (row),
-      .column_third        (column_third),
-      .column_phase        (column_phase),
-      .half                (half),
-      .sonet               (lane_sonet[l]),
-      .e3                  (lane_e3[l]),
-      .restart_sonet       (lane_restart_sonet[l]),
-      .clear_high          (lane_clear_high[l]),
-      .clear_low           (lane_clear_low[l]),
-      .high_decision_action(lane_high_decision_action[l]),
-      .high_decision_value (lane_high_decision_value[l]),
-      .low_decision_action (lane_low_decision_action[l]),
-      .low_decision_value  (lane_low_decision_value[l]),
-      .high_take           (lane_high_take[l]),
-      .low_take            (lane_low_take[l]),
-      .high_pointer        (lane_high_pointer[l]),
-      .low_pointer         (lane_low_pointer[l]),
-      .line_byte           (line_byte[l])
-    );
-  end
+  tx_lane u_lane (
+    .clock          (clock),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .soft_reset_tx  (soft_reset_tx),
+    .word_phase     (word_phase),
+    .row            (row),
+    .column_third   (column_third),
+    .column_phase   (column_phase),
+    .half           (half),
+    .sonet          (sonet),
+    .e3             (e3),
+    .restart        (restart),
+    .decision_action(decision_action),
+    .decision_value (decision_value),
+    .counted        (counted),
+    .take           (take),
+    .clear_events   (clear_events),
+    .clear_done     (clear_done),
+    .read_path      (read_path),
+    .read_pointer   (read_pointer),
+    .read_events    (read_events),
+    .framed_word    (framed_word)
+  );
 
-  // WORD TO THE SCRAMBLER
-  // The bytes are registered at the end of word phase 2, with the scrambler marks of the same word.
-  assign framed_word = {line_byte[0], line_byte[1]};
-
+  // SCRAMBLER MARKS
+  // They are registered at the end of word phase 2 for the word launched next, the word before the position.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       scramble_skip <= 1'b1;
       scramble_start <= 1'b0;
     end else if (word_phase == 2'd2) begin
-      scramble_skip <= launch_row == 4'd0 && launch_column_third < 7'd3;
-      scramble_start <= launch_row == 4'd0 && launch_column_third == 7'd3 && launch_column_phase == 2'd0 && !launch_half;
+      scramble_skip <= launch_row == 4'd0 && !row_start
+                       && (column_third < 7'd3 || (column_third == 7'd3 && column_phase == 2'd0 && !half));
+      scramble_start <= row == 4'd0 && column_third == 7'd3 && column_phase == 2'd0 && half;
     end
   end
 
@@ -281,24 +245,25 @@ module tx_framer
   tx_framer_registers u_registers (
     .clock           (clock),
     .reset_n         (reset_n),
-    .soft_reset_tx   (soft_reset_tx),
+    .scan_en         (scan_en),
     .reg_request     (reg_request),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_write_data  (reg_write_data),
     .reg_ack         (reg_ack),
     .reg_read_data   (reg_read_data),
-    .pointer         (pointer),
-    .event_increment (event_increment),
-    .event_decrement (event_decrement),
-    .event_new_data  (event_new_data),
     .dropped         (dropped),
     .scramble_enable (scramble_enable),
     .structure_sonet (structure_sonet),
     .structure_e3    (structure_e3),
     .host_request    (host_request),
     .host_value      (host_value),
-    .tx_event_dropped(tx_event_dropped)
+    .tx_event_dropped(tx_event_dropped),
+    .clear_events    (clear_events),
+    .clear_done      (clear_done),
+    .read_path       (read_path),
+    .read_pointer    (read_pointer),
+    .read_events     (read_events)
   );
 
 endmodule

@@ -1,27 +1,29 @@
-// Byte builder for the two groups that share one byte position of the transmit word.
-module tx_lane (
-  input  logic            clock,
-  input  logic            reset_n,
-  input  logic [1:0]      word_phase,            // 0 in the launch cycle
-  input  logic            first_word,            // transmit reset: the second stage holds word 0
-  input  logic [3:0]      row,                   // word in the first stage
-  input  logic [6:0]      column_third,          // group column / 3
-  input  logic [1:0]      column_phase,          // group column % 3
-  input  logic            half,                  // selects the lane's first or second group
-  input  logic [1:0]      sonet,                 // per half
-  input  logic [5:0]      e3,                    // per tributary 3 * half + s
-  input  logic [1:0]      restart_sonet,         // group type taken by a restart
-  input  logic [1:0]      clear_high,            // AU-4 restart, per half
-  input  logic [5:0]      clear_low,             // TU-3 or STS-1 restart
-  input  logic [1:0][1:0] high_decision_action,
-  input  logic [1:0][9:0] high_decision_value,
-  input  logic [5:0][1:0] low_decision_action,
-  input  logic [5:0][9:0] low_decision_value,
-  output logic [1:0]      high_take,
-  output logic [5:0]      low_take,
-  output logic [1:0][9:0] high_pointer,
-  output logic [5:0][9:0] low_pointer,
-  output logic [7:0]      line_byte
+// Byte builder of the transmit frame, one byte a cycle, with the state of every path in two rings.
+module tx_lane
+  import eisack_pkg::*;
+(
+  input  logic                      clock,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+  input  logic                      soft_reset_tx,
+  input  logic [1:0]                word_phase,       // 0 in the launch cycle
+  input  logic [3:0]                row,              // word of the first stage
+  input  logic [6:0]                column_third,     // group column / 3
+  input  logic [1:0]                column_phase,     // group column % 3
+  input  logic                      half,             // groups 0 and 1, or 2 and 3
+  input  logic [3:0]                sonet,
+  input  logic [11:0]               e3,
+  input  logic [NUM_PATHS-1:0]      restart,          // paths whose type changes at this frame start
+  input  logic [NUM_PATHS-1:0][1:0] decision_action,
+  input  logic [NUM_PATHS-1:0][9:0] decision_value,
+  input  logic [NUM_PATHS-1:0]      counted,          // the decision is counted in TX_EVENTS
+  output logic [NUM_PATHS-1:0]      take,
+  input  logic                      clear_events,     // a register write waits to clear the read path's counters
+  output logic                      clear_done,
+  input  logic [3:0]                read_path,
+  output logic [9:0]                read_pointer,
+  output logic [23:0]               read_events,
+  output logic [15:0]               framed_word
 );
 
   localparam logic [1:0] ACTION_NONE = 2'd0;
@@ -40,26 +42,185 @@ module tx_lane (
     KIND_OPPORTUNITY
   } kind_t;
 
-  // PATH STATE
-  // The offset of a path is the container position at its payload position 0, row and column, in units of
-  // the pointer. A byte's container position is its payload position plus the offset.
-  logic [1:0][3:0]  high_offset_row;
-  logic [1:0][6:0]  high_offset_column;          // VC-4 column / 3
-  logic [1:0][1:0]  high_action;                 // action of the current frame
-  logic [5:0][3:0]  low_offset_row;
-  logic [5:0][6:0]  low_offset_column;
-  logic [5:0][1:0]  low_action;
-  logic [5:0][14:0] low_sequence;                // tributary PRBS, next bit in bit 14
+  // The pointer and the offset row are held as the difference to the path's reset value, so that a cleared
+  // entry is all zero for either path type. The PRBS state is held inverted for the same reason.
+  typedef struct packed {
+    logic [7:0] new_data;
+    logic [7:0] decrements;
+    logic [7:0] increments;
+    logic [9:0] pointer;
+    logic [1:0] action;                           // action of the current frame
+    logic [3:0] offset_row;
+    logic [6:0] offset_column;
+  } path_state_t;
 
-  // FIRST STAGE, CYCLE 1: line position
+  typedef struct packed {
+    logic [14:0] prbs;                            // tributary PRBS, next bit in bit 14
+    path_state_t path;
+  } low_state_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [7:0] constant;
+    logic       target_high;                      // AU-4 pointer byte
+    logic       high_data;                        // VC-4 byte, classified in the second stage
+    logic [3:0] row;
+    logic [6:0] column;
+    logic [1:0] group;
+    logic [1:0] position;                         // TU-3 or STS-1 of the group
+    logic       sonet;
+    logic [1:0] low_action;
+  } stage_1_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [7:0] constant;
+    logic       target_high;
+    logic       update;                           // offset moves here: AU-4 or STS-1 H2, TU-3 H3
+    logic       tributary_add;
+    logic [3:0] row;
+    logic [6:0] column;
+    logic [1:0] group;
+    logic [1:0] position;
+    logic       sonet;
+  } stage_2_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [7:0] constant;
+    logic       justification_row;
+    logic       target_high;
+    logic       update;
+    logic [1:0] group;
+    logic [1:0] position;
+    logic       sonet;
+    logic [1:0] decision_action;                  // byte 1's decision, taken in the third stage
+    logic [9:0] decision_value;
+    logic       counted;
+  } stage_3_t;
+
+  localparam stage_1_t STAGE_1_IDLE = '{kind: KIND_CONSTANT, constant: 8'hF6, default: '0};
+  localparam stage_2_t STAGE_2_IDLE = '{kind: KIND_CONSTANT, constant: 8'hF6, default: '0};
+  localparam stage_3_t STAGE_3_IDLE = '{kind: KIND_CONSTANT, constant: 8'hF6, default: '0};
+
+  stage_1_t    s1;
+  stage_2_t    s2;
+  stage_3_t    s3;
+  stage_1_t    s1_next;
+  stage_2_t    s2_next;
+  stage_3_t    s3_next;
+
+  // BYTE SCHEDULE
+  // One byte a cycle passes four stages: line position, VC-4 byte, TU-3 position with the container byte,
+  // and the byte with the state update. Byte 0 of a word enters in phase 1 and byte 1 in phase 2, so the
+  // last stage holds byte 0 in phase 1 and byte 1 in phase 2, and phase 0 carries no byte.
+
+  // RING ORDER
+  // The rings turn once per byte, at the end of phases 1 and 2, in the order of the bytes. Step j holds group
+  // j % 4 and its TU-3 or STS-1 j / 4, so the step is the position's column phase and group side by side.
+  // The counter is the step of the write place, three entries behind the head, which takes the base, the
+  // entry before it, as the rings turn.
+  logic        rotate;
+  logic        armed;
+  logic        parked;
+  logic [3:0]  step;
+  logic [3:0]  step_now;
+  logic [3:0]  step_name;                       // step of the write place as the entries are named
+  logic [3:0]  step_release;
+  logic [3:0]  base_step;
+  logic [1:0]  base_group;
+  logic [3:0]  base_tributary;
+
+  // The transmit reset turns the rings once round in twelve cycles, clearing every entry at the write place,
+  // and stops them. The entries are then alike, so the count starts again at the first cycle of the reset,
+  // and the first cycle after it names the steps afresh, as the bytes of word 2 will find them. The host
+  // holds the reset far longer than the turn.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      armed <= 1'b1;
+      step <= '0;
+    end else begin
+      armed <= soft_reset_tx;
+      if (soft_reset_tx && !armed) begin
+        step <= 4'd1;
+      end else if (rotate) begin
+        step <= step_now == 4'd11 ? 4'd0 : step_now + 4'd1;
+      end else begin
+        step <= step_now;
+      end
+    end
+  end
+
+  always_comb begin
+    case (word_phase)
+      2'd1: step_release = 4'd11;
+      2'd2: step_release = 4'd0;
+      default: step_release = 4'd1;
+    endcase
+  end
+
+  assign step_now = armed && !soft_reset_tx ? step_release : step;
+  assign parked = armed && step == 4'd0;
+  assign rotate = soft_reset_tx ? !parked : word_phase != 2'd0;
+
+  // The names of the entries matter only outside the transmit reset, which clears and reads them all alike,
+  // so they leave the reset out of the long read path.
+  assign step_name = armed ? step_release : step;
+  assign base_step = step_name == 4'd11 ? 4'd0 : step_name + 4'd1;
+  assign base_group = base_step[1:0];
+  assign base_tributary = 4'(3 * base_step[1:0]) + 4'(base_step[3:2]);
+
+  // RINGS
+  path_state_t high_base;
+  path_state_t high_write;
+  low_state_t  low_base;
+  low_state_t  low_write;
+  path_state_t high_entries [4];
+  low_state_t  low_entries [12];
+  // verilator lint_off UNUSEDSIGNAL
+  path_state_t high_head;                       // offsets and action only
+  low_state_t  low_head;                        // offsets and action only
+  low_state_t  low_third;                       // offsets only
+  path_state_t high_third;                      // the AU-4 is not read in the third stage
+  // verilator lint_on UNUSEDSIGNAL
+
+  tx_path_ring #(
+    .ENTRIES(4),
+    .WIDTH  ($bits(path_state_t))
+  ) u_high_ring (
+    .clock      (clock),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .rotate     (rotate),
+    .write_value(high_write),
+    .head       (high_head),
+    .third      (high_third),
+    .base       (high_base),
+    .entries    (high_entries)
+  );
+
+  tx_path_ring #(
+    .ENTRIES(12),
+    .WIDTH  ($bits(low_state_t))
+  ) u_low_ring (
+    .clock      (clock),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .rotate     (rotate),
+    .write_value(low_write),
+    .head       (low_head),
+    .third      (low_third),
+    .base       (low_base),
+    .entries    (low_entries)
+  );
+
+  // FIRST STAGE: line position
+  logic       second;
+  logic [1:0] group_now;
   logic       sonet_now;
-  logic [2:0] low_index;
-  logic [3:0] high_offset_row_now;
-  logic [6:0] high_offset_column_now;
-  logic [1:0] high_action_now;
-  logic [3:0] low_offset_row_now;
-  logic [6:0] low_offset_column_now;
-  logic [1:0] low_action_now;
+  logic [3:0] high_offset_row;
+  logic [3:0] low_offset_row;
+  logic [1:0] line_action;
   logic       overhead;
   logic       skip;
   logic [3:0] payload_row;
@@ -70,180 +231,55 @@ module tx_lane (
   logic [6:0] offset_column;
   logic [7:0] column_sum;
   logic       column_carry;
-  logic [6:0] sum_column;
   logic [4:0] row_sum;
-  logic [3:0] sum_row;
-  kind_t      kind_line;
-  logic [7:0] constant_line;
-  logic       target_high;
-  logic       h1_line;
-  logic       h2_line;
-  logic       high_data;
 
-  kind_t      a1_kind;
-  logic [7:0] a1_constant;
-  logic       a1_target_high;
-  logic       a1_h1;
-  logic       a1_h2;
-  logic       a1_high_data;
-  logic [3:0] a1_sum_row;
-  logic [6:0] a1_sum_column;
-  logic [2:0] a1_low_index;
-  logic       a1_sonet;
-  logic [1:0] a1_low_action;
-  logic [9:0] a1_pointer;
-  logic [1:0] a1_action;
-
-  // FIRST STAGE, CYCLE 2: VC-4 byte
-  kind_t      kind_path;
-  logic [7:0] constant_path;
-  logic       h1_path;
-  logic       h2_path;
-  logic       h3_path;
-  logic       tributary_add;
-  logic [3:0] tributary_row;
-  logic [6:0] tributary_column;
-  logic [3:0] quotient;
-
-  kind_t      a2_kind;
-  logic [7:0] a2_constant;
-  logic       a2_target_high;
-  logic       a2_h1;
-  logic       a2_h2;
-  logic       a2_h3;
-  logic       a2_tributary_add;
-  logic [3:0] a2_row;
-  logic [6:0] a2_column;
-  logic [2:0] a2_low_index;
-  logic       a2_sonet;
-  logic [9:0] a2_pointer;
-  logic [1:0] a2_action;
-  logic [3:0] a2_quotient;
-
-  // FIRST STAGE, CYCLE 3: TU-3 addition and offset update
-  // The offsets are read again here. Only the second stage writes them, and it works on the other group.
-  logic       a2_half;
-  logic [3:0] a2_low_offset_row;
-  logic [6:0] a2_low_offset_column;
-  logic [3:0] a2_target_offset_row;
-  logic [6:0] a2_target_offset_column;
-  logic [7:0] tributary_column_sum;
-  logic       tributary_carry;
-  logic [4:0] tributary_row_sum;
-  logic [3:0] container_row;
-  logic [6:0] container_column;
-  logic [6:0] offset_radix_last;                // 86 or 84
-  logic [9:0] realign_product;
-  logic [3:0] offset_next_row;
-  logic [6:0] offset_next_column;
-  logic       offset_write;
-
-  // SECOND STAGE REGISTERS
-  kind_t      b_kind;
-  logic [7:0] b_constant;
-  logic       b_target_high;
-  logic       b_h1;
-  logic       b_h2;
-  logic [2:0] b_low_index;
-  logic       b_sonet;
-  logic       b_e3;
-  logic [3:0] b_row;
-  logic [6:0] b_column;
-  logic [9:0] b_pointer;
-  logic [1:0] b_action;
-  logic       b_offset_write;
-  logic [3:0] b_offset_row;
-  logic [6:0] b_offset_column;
-
-  // SECOND STAGE, CYCLE 1: container byte and decision
-  logic       b_half;
-  kind_t      kind_container;
-  logic [7:0] constant_container;
-  logic       justification_row;
-  logic [6:0] opportunity_column;
-  logic [1:0] decision_action_now;
-  logic [9:0] decision_value_now;
-  logic [1:0] word_action;
-  logic [9:0] word_pointer;
-  logic [9:0] inversion;
-  logic [15:0] pointer_word;
-
-  kind_t      c_kind;
-  logic [7:0] c_constant;
-  logic       c_justification_row;
-  logic [2:0] c_low_index;
-
-  // SECOND STAGE, CYCLE 2: byte
-  logic [14:0] sequence_now;
-  logic [14:0] sequence_next;
-  logic [7:0]  byte_value;
-
-  // STATE WRITES
-  logic        b_active;
-  logic [9:0]  maximum;
-  logic [9:0]  pointer_step;
-  logic        pointer_update;
-  logic        offset_update;
-
-  // CURRENT GROUP
-  assign sonet_now = sonet[half];
-  assign low_index = half ? 3'(column_phase) + 3'd3 : 3'(column_phase);
-  assign high_offset_row_now = high_offset_row[half];
-  assign high_offset_column_now = high_offset_column[half];
-  assign high_action_now = high_action[half];
-  assign low_offset_row_now = low_offset_row[low_index];
-  assign low_offset_column_now = low_offset_column[low_index];
-  assign low_action_now = low_action[low_index];
+  assign second = word_phase == 2'd2;
+  assign group_now = {half, second};
+  assign sonet_now = sonet[group_now];
+  assign high_offset_row = high_head.offset_row ^ OFFSET_ALIGNED;
+  assign low_offset_row = low_head.path.offset_row ^ (sonet_now ? OFFSET_ALIGNED : 4'd0);
+  assign line_action = sonet_now ? low_head.path.action : high_head.action;
 
   assign overhead = column_third < 7'd3;
-  assign skip = row == 4'd3 && column_third == 7'd3
-                && (sonet_now ? low_action_now : high_action_now) == ACTION_INCREMENT;
+  assign skip = row == 4'd3 && column_third == 7'd3 && line_action == ACTION_INCREMENT;
 
-  // PAYLOAD POSITION PLUS OFFSET
   // Payload position 0 is row 3 column 9. An AU-4 or STS-1 offset moves at H2, so the H3 bytes of a decrement,
   // the positions just before position 0, are reached as row 8 column 86 with the new offset.
   assign payload_row = row >= 4'd3 ? row - 4'd3 : row + 4'd6;
   assign payload_column = column_third - 7'd3;
   assign add_row = overhead ? 4'd8 : payload_row;
   assign add_column = overhead ? 7'd86 : payload_column;
-  assign offset_row = sonet_now ? low_offset_row_now : high_offset_row_now;
-  assign offset_column = sonet_now ? low_offset_column_now : high_offset_column_now;
+  assign offset_row = sonet_now ? low_offset_row : high_offset_row;
+  assign offset_column = sonet_now ? low_head.path.offset_column : high_head.offset_column;
 
   assign column_sum = {1'b0, add_column} + {1'b0, offset_column};
   assign column_carry = column_sum >= 8'd87;
-  assign sum_column = column_carry ? 7'(column_sum - 8'd87) : column_sum[6:0];
   assign row_sum = {1'b0, add_row} + {1'b0, offset_row} + {4'd0, column_carry};
-  assign sum_row = row_sum >= 5'd9 ? 4'(row_sum - 5'd9) : row_sum[3:0];
 
-  // CLASSIFY THE LINE BYTE
   always_comb begin
-    kind_line = KIND_CONSTANT;
-    constant_line = 8'h00;
-    target_high = 1'b0;
-    h1_line = 1'b0;
-    h2_line = 1'b0;
-    high_data = 1'b0;
+    s1_next = STAGE_1_IDLE;
+    s1_next.constant = 8'h00;
+    s1_next.row = row_sum >= 5'd9 ? 4'(row_sum - 5'd9) : row_sum[3:0];
+    s1_next.column = column_carry ? 7'(column_sum - 8'd87) : column_sum[6:0];
+    s1_next.group = group_now;
+    s1_next.position = column_phase;
+    s1_next.sonet = sonet_now;
+    s1_next.low_action = low_head.path.action;
 
     if (overhead) begin
       if (row == 4'd0) begin
         case (column_third)
-          7'd0: constant_line = 8'hF6;
-          7'd1: constant_line = 8'h28;
-          default: constant_line = 8'h01;
+          7'd0: s1_next.constant = 8'hF6;
+          7'd1: s1_next.constant = 8'h28;
+          default: s1_next.constant = 8'h01;
         endcase
       end else if (row == 4'd3 && sonet_now) begin
         case (column_third)
-          7'd0: begin
-            kind_line = KIND_H1;
-            h1_line = 1'b1;
-          end
-          7'd1: begin
-            kind_line = KIND_H2;
-            h2_line = 1'b1;
-          end
+          7'd0: s1_next.kind = KIND_H1;
+          7'd1: s1_next.kind = KIND_H2;
           default: begin
-            if (low_action_now == ACTION_DECREMENT) begin
-              kind_line = KIND_CONTAINER;
+            if (low_head.path.action == ACTION_DECREMENT) begin
+              s1_next.kind = KIND_CONTAINER;
             end
           end
         endcase
@@ -251,278 +287,151 @@ module tx_lane (
         case (column_third)
           7'd0: begin
             if (column_phase == 2'd0) begin
-              kind_line = KIND_H1;
-              h1_line = 1'b1;
-              target_high = 1'b1;
+              s1_next.kind = KIND_H1;
+              s1_next.target_high = 1'b1;
             end else begin
-              constant_line = 8'h93;
+              s1_next.constant = 8'h93;
             end
           end
           7'd1: begin
             if (column_phase == 2'd0) begin
-              kind_line = KIND_H2;
-              h2_line = 1'b1;
-              target_high = 1'b1;
+              s1_next.kind = KIND_H2;
+              s1_next.target_high = 1'b1;
             end else begin
-              constant_line = 8'hFF;
+              s1_next.constant = 8'hFF;
             end
           end
           default: begin
-            high_data = high_action_now == ACTION_DECREMENT;
+            s1_next.high_data = high_head.action == ACTION_DECREMENT;
           end
         endcase
       end
     end else if (!skip) begin
-      high_data = !sonet_now;
+      s1_next.high_data = !sonet_now;
       if (sonet_now) begin
-        kind_line = KIND_CONTAINER;
+        s1_next.kind = KIND_CONTAINER;
       end
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      a1_kind <= KIND_CONSTANT;
-      a1_constant <= '0;
-      a1_target_high <= 1'b0;
-      a1_h1 <= 1'b0;
-      a1_h2 <= 1'b0;
-      a1_high_data <= 1'b0;
-      a1_sum_row <= '0;
-      a1_sum_column <= '0;
-      a1_low_index <= '0;
-      a1_sonet <= 1'b0;
-      a1_low_action <= ACTION_NONE;
-      a1_pointer <= '0;
-      a1_action <= ACTION_NONE;
-    end else if (word_phase == 2'd1) begin
-      a1_kind <= kind_line;
-      a1_constant <= constant_line;
-      a1_target_high <= target_high;
-      a1_h1 <= h1_line;
-      a1_h2 <= h2_line;
-      a1_high_data <= high_data;
-      a1_sum_row <= sum_row;
-      a1_sum_column <= sum_column;
-      a1_low_index <= low_index;
-      a1_sonet <= sonet_now;
-      a1_low_action <= low_action_now;
-      a1_pointer <= target_high ? high_pointer[half] : low_pointer[low_index];
-      a1_action <= target_high ? high_action_now : low_action_now;
-    end
-  end
-
-  // CLASSIFY THE VC-4 BYTE
+  // SECOND STAGE: VC-4 byte
   // In VC-4 column 3j + s the TUG-3 is s, the line column modulo 3, because the AU-4 pointer counts in threes.
-  always_comb begin
-    kind_path = a1_kind;
-    constant_path = a1_constant;
-    h1_path = a1_h1;
-    h2_path = a1_h2;
-    h3_path = 1'b0;
-    tributary_add = 1'b0;
-    tributary_row = '0;
-    tributary_column = '0;
+  logic h3;
 
-    if (a1_high_data) begin
-      kind_path = KIND_CONSTANT;
-      constant_path = 8'h00;
-      if (a1_sum_column == 7'd0) begin
-        if ((a1_low_index == 3'd0 || a1_low_index == 3'd3) && a1_sum_row == 4'd2) begin
-          constant_path = 8'h02;
+  always_comb begin
+    s2_next = STAGE_2_IDLE;
+    s2_next.kind = s1.kind;
+    s2_next.constant = s1.constant;
+    s2_next.target_high = s1.target_high;
+    s2_next.row = s1.row;
+    s2_next.column = s1.column;
+    s2_next.group = s1.group;
+    s2_next.position = s1.position;
+    s2_next.sonet = s1.sonet;
+    h3 = 1'b0;
+
+    if (s1.high_data) begin
+      s2_next.kind = KIND_CONSTANT;
+      s2_next.constant = 8'h00;
+      if (s1.column == 7'd0) begin
+        if (s1.position == 2'd0 && s1.row == 4'd2) begin
+          s2_next.constant = 8'h02;
         end
-      end else if (a1_sum_column == 7'd1) begin
-        case (a1_sum_row)
-          4'd0: begin
-            kind_path = KIND_H1;
-            h1_path = 1'b1;
-          end
-          4'd1: begin
-            kind_path = KIND_H2;
-            h2_path = 1'b1;
-          end
+      end else if (s1.column == 7'd1) begin
+        case (s1.row)
+          4'd0: s2_next.kind = KIND_H1;
+          4'd1: s2_next.kind = KIND_H2;
           4'd2: begin
-            h3_path = 1'b1;
-            if (a1_low_action == ACTION_DECREMENT) begin
-              kind_path = KIND_CONTAINER;
-              tributary_add = 1'b1;
+            h3 = 1'b1;
+            if (s1.low_action == ACTION_DECREMENT) begin
+              s2_next.kind = KIND_CONTAINER;
+              s2_next.tributary_add = 1'b1;
+              s2_next.row = '0;
+              s2_next.column = '0;
             end
           end
           default: begin
           end
         endcase
-      end else if (!(a1_sum_row == 4'd2 && a1_sum_column == 7'd2 && a1_low_action == ACTION_INCREMENT)) begin
-        kind_path = KIND_CONTAINER;
-        tributary_add = 1'b1;
-        tributary_row = a1_sum_row >= 4'd2 ? a1_sum_row - 4'd2 : a1_sum_row + 4'd7;
-        tributary_column = a1_sum_column - 7'd2;
+      end else if (!(s1.row == 4'd2 && s1.column == 7'd2 && s1.low_action == ACTION_INCREMENT)) begin
+        s2_next.kind = KIND_CONTAINER;
+        s2_next.tributary_add = 1'b1;
+        s2_next.row = s1.row >= 4'd2 ? s1.row - 4'd2 : s1.row + 4'd7;
+        s2_next.column = s1.column - 7'd2;
       end
     end
+
+    // AU-4 and STS-1 offsets move at H2, TU-3 offsets at H3, where the new pointer starts.
+    s2_next.update = s1.sonet || s1.target_high ? s2_next.kind == KIND_H2 : h3;
   end
 
-  // Offset of a new pointer p: m = ceil(p / N), then row 9 - m and column N * m - p
+  // TAKES
+  // In phase 1 byte 0 is in the last stage, where it uses its decision at once, and byte 1 in the third,
+  // from where the decision travels with it. Byte 0 is always in group 0 or 2 and byte 1 in group 1 or 3,
+  // so each chooses among eight paths.
+  logic [3:0] first_path;
+  logic [3:0] second_path;
+  logic [1:0] first_action;
+  logic [9:0] first_value;
+  logic       first_counted;
+  logic [1:0] second_action;
+  logic [9:0] second_value;
+  logic       second_counted;
+
+  assign first_path = s3.target_high ? {2'b00, s3.group[1], 1'b0} : 4'd4 + 4'(6 * s3.group[1]) + 4'(s3.position);
+  assign second_path = s2.target_high ? {2'b00, s2.group[1], 1'b1} : 4'd7 + 4'(6 * s2.group[1]) + 4'(s2.position);
+
   always_comb begin
-    quotient = '0;
-    for (int k = 0; k < 9; k++) begin
-      if (a1_pointer > (a1_sonet || a1_target_high ? 10'(87 * k) : 10'(85 * k))) begin
-        quotient = quotient + 4'd1;
-      end
+    take = '0;
+    if (word_phase == 2'd1 && s3.kind == KIND_H1) begin
+      take[first_path] = 1'b1;
+    end
+    if (word_phase == 2'd1 && s2.kind == KIND_H1) begin
+      take[second_path] = 1'b1;
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      a2_kind <= KIND_CONSTANT;
-      a2_constant <= '0;
-      a2_target_high <= 1'b0;
-      a2_h1 <= 1'b0;
-      a2_h2 <= 1'b0;
-      a2_h3 <= 1'b0;
-      a2_tributary_add <= 1'b0;
-      a2_row <= '0;
-      a2_column <= '0;
-      a2_low_index <= '0;
-      a2_sonet <= 1'b0;
-      a2_pointer <= '0;
-      a2_action <= ACTION_NONE;
-      a2_quotient <= '0;
-    end else if (word_phase == 2'd2) begin
-      a2_kind <= kind_path;
-      a2_constant <= constant_path;
-      a2_target_high <= a1_target_high;
-      a2_h1 <= h1_path;
-      a2_h2 <= h2_path;
-      a2_h3 <= h3_path;
-      a2_tributary_add <= tributary_add;
-      a2_row <= tributary_add ? tributary_row : a1_sum_row;
-      a2_column <= tributary_add ? tributary_column : a1_sum_column;
-      a2_low_index <= a1_low_index;
-      a2_sonet <= a1_sonet;
-      a2_pointer <= a1_pointer;
-      a2_action <= a1_action;
-      a2_quotient <= quotient;
-    end
-  end
+  assign first_action = decision_action[first_path];
+  assign first_value = decision_value[first_path];
+  assign first_counted = counted[first_path];
+  assign second_action = decision_action[second_path];
+  assign second_value = decision_value[second_path];
+  assign second_counted = counted[second_path];
 
-  // TU-3 POSITION PLUS OFFSET
-  assign a2_half = a2_low_index >= 3'd3;
-  assign a2_low_offset_row = low_offset_row[a2_low_index];
-  assign a2_low_offset_column = low_offset_column[a2_low_index];
-  assign a2_target_offset_row = a2_target_high ? high_offset_row[a2_half] : a2_low_offset_row;
-  assign a2_target_offset_column = a2_target_high ? high_offset_column[a2_half] : a2_low_offset_column;
+  // THIRD STAGE: TU-3 position plus offset, and container byte
+  // The TU-3's entry is the base of the low ring for byte 0 and the last entry for byte 1.
+  // VC-3 column c is container column c - 1. SPE columns 29 and 58 are fixed stuff.
+  logic [3:0] tributary_offset_row;
+  logic [6:0] tributary_offset_column;
+  logic [7:0] tributary_column_sum;
+  logic       tributary_carry;
+  logic [4:0] tributary_row_sum;
+  logic [3:0] container_row;
+  logic [6:0] container_column;
+  logic [15:0] e3_table;
+  logic        e3_now;
+  logic [6:0]  opportunity_column;
 
-  assign tributary_column_sum = {1'b0, a2_column} + {1'b0, a2_low_offset_column};
+  assign tributary_offset_row = word_phase == 2'd0 ? low_base.path.offset_row : low_third.path.offset_row;
+  assign tributary_offset_column = word_phase == 2'd0 ? low_base.path.offset_column : low_third.path.offset_column;
+  assign tributary_column_sum = {1'b0, s2.column} + {1'b0, tributary_offset_column};
   assign tributary_carry = tributary_column_sum >= 8'd85;
-  assign tributary_row_sum = {1'b0, a2_row} + {1'b0, a2_low_offset_row} + {4'd0, tributary_carry};
+  assign tributary_row_sum = {1'b0, s2.row} + {1'b0, tributary_offset_row} + {4'd0, tributary_carry};
 
   always_comb begin
-    container_row = a2_row;
-    container_column = a2_column;
-    if (a2_tributary_add) begin
+    container_row = s2.row;
+    container_column = s2.column;
+    if (s2.tributary_add) begin
       container_column = tributary_carry ? 7'(tributary_column_sum - 8'd85) : tributary_column_sum[6:0];
       container_row = tributary_row_sum >= 5'd9 ? 4'(tributary_row_sum - 5'd9) : tributary_row_sum[3:0];
     end
   end
 
-  // OFFSET UPDATE
-  // An increment moves the offset one unit down, a decrement one up, and a new pointer sets it afresh.
-  assign offset_radix_last = a2_sonet || a2_target_high ? 7'd86 : 7'd84;
+  assign e3_table = {4'h0, e3};
+  assign e3_now = e3_table[4'(3 * s2.group) + 4'(s2.position)];
 
   always_comb begin
-    realign_product = '0;
-    for (int k = 1; k < 10; k++) begin
-      if (a2_quotient == 4'(k)) begin
-        realign_product = a2_sonet || a2_target_high ? 10'(87 * k) : 10'(85 * k);
-      end
-    end
-  end
-
-  always_comb begin
-    offset_next_row = a2_target_offset_row;
-    offset_next_column = a2_target_offset_column;
-    case (a2_action)
-      ACTION_INCREMENT: begin
-        if (a2_target_offset_column == 7'd0) begin
-          offset_next_column = offset_radix_last;
-          offset_next_row = a2_target_offset_row == 4'd0 ? 4'd8 : a2_target_offset_row - 4'd1;
-        end else begin
-          offset_next_column = a2_target_offset_column - 7'd1;
-        end
-      end
-      ACTION_DECREMENT: begin
-        if (a2_target_offset_column == offset_radix_last) begin
-          offset_next_column = 7'd0;
-          offset_next_row = a2_target_offset_row == 4'd8 ? 4'd0 : a2_target_offset_row + 4'd1;
-        end else begin
-          offset_next_column = a2_target_offset_column + 7'd1;
-        end
-      end
-      ACTION_NEW: begin
-        offset_next_column = 7'(realign_product - a2_pointer);
-        offset_next_row = a2_quotient == 4'd0 ? 4'd0 : 4'd9 - a2_quotient;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // AU-4 and STS-1 offsets move at H2, TU-3 offsets at H3, where the new pointer starts.
-  assign offset_write = (a2_sonet || a2_target_high ? a2_h2 : a2_h3) && a2_action != ACTION_NONE;
-
-  // SECOND STAGE REGISTERS
-  // The transmit reset loads word 0, a constant, so the first launch after the release is the frame start.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      b_kind <= KIND_CONSTANT;
-      b_constant <= 8'hF6;
-      b_target_high <= 1'b0;
-      b_h1 <= 1'b0;
-      b_h2 <= 1'b0;
-      b_low_index <= '0;
-      b_sonet <= 1'b0;
-      b_e3 <= 1'b0;
-      b_row <= '0;
-      b_column <= '0;
-      b_pointer <= '0;
-      b_action <= ACTION_NONE;
-      b_offset_write <= 1'b0;
-      b_offset_row <= '0;
-      b_offset_column <= '0;
-    end else if (word_phase == 2'd0) begin
-      if (first_word) begin
-        b_kind <= KIND_CONSTANT;
-        b_constant <= 8'hF6;
-        b_h1 <= 1'b0;
-        b_h2 <= 1'b0;
-        b_offset_write <= 1'b0;
-      end else begin
-        b_kind <= a2_kind;
-        b_constant <= a2_constant;
-        b_h1 <= a2_h1;
-        b_h2 <= a2_h2;
-        b_offset_write <= offset_write;
-      end
-      b_target_high <= a2_target_high;
-      b_low_index <= a2_low_index;
-      b_sonet <= a2_sonet;
-      b_e3 <= e3[a2_low_index];
-      b_row <= container_row;
-      b_column <= container_column;
-      b_pointer <= a2_pointer;
-      b_action <= a2_action;
-      b_offset_row <= offset_next_row;
-      b_offset_column <= offset_next_column;
-    end
-  end
-
-  assign b_half = b_low_index >= 3'd3;
-
-  // CLASSIFY THE CONTAINER BYTE
-  // VC-3 column c is container column c - 1. SPE columns 29 and 58 are fixed stuff.
-  assign justification_row = b_row == 4'd0 || b_row == 4'd3 || b_row == 4'd6;
-
-  always_comb begin
-    case ({b_sonet, b_e3})
+    case ({s2.sonet, e3_now})
       2'b00: opportunity_column = 7'd80;
       2'b01: opportunity_column = 7'd62;
       2'b10: opportunity_column = 7'd82;
@@ -531,43 +440,104 @@ module tx_lane (
   end
 
   always_comb begin
-    kind_container = b_kind;
-    constant_container = b_constant;
-    if (b_kind == KIND_CONTAINER) begin
-      kind_container = KIND_CONSTANT;
-      constant_container = 8'h00;
-      if (b_column == 7'd0) begin
-        if (b_row == 4'd2) begin
-          constant_container = 8'h04;
+    s3_next = STAGE_3_IDLE;
+    s3_next.kind = s2.kind;
+    s3_next.constant = s2.constant;
+    s3_next.justification_row = container_row == 4'd0 || container_row == 4'd3 || container_row == 4'd6;
+    s3_next.target_high = s2.target_high;
+    s3_next.update = s2.update;
+    s3_next.group = s2.group;
+    s3_next.position = s2.position;
+    s3_next.sonet = s2.sonet;
+    s3_next.decision_action = second_action;
+    s3_next.decision_value = second_value;
+    s3_next.counted = second_counted;
+    if (s2.kind == KIND_CONTAINER) begin
+      s3_next.kind = KIND_CONSTANT;
+      s3_next.constant = 8'h00;
+      if (container_column == 7'd0) begin
+        if (container_row == 4'd2) begin
+          s3_next.constant = 8'h04;
         end
-      end else if (b_sonet && (b_column == 7'd29 || b_column == 7'd58)) begin
-        constant_container = 8'h00;
-      end else if (b_column == 7'd2) begin
-        constant_container = justification_row ? 8'h00 : 8'hF8;
-      end else if (b_column >= 7'd3 && b_column < opportunity_column) begin
-        kind_container = KIND_INFORMATION;
-      end else if (b_column == opportunity_column) begin
-        kind_container = KIND_OPPORTUNITY;
+      end else if (s2.sonet && (container_column == 7'd29 || container_column == 7'd58)) begin
+        s3_next.constant = 8'h00;
+      end else if (container_column == 7'd2) begin
+        s3_next.constant = s3_next.justification_row ? 8'h00 : 8'hF8;
+      end else if (container_column >= 7'd3 && container_column < opportunity_column) begin
+        s3_next.kind = KIND_INFORMATION;
+      end else if (container_column == opportunity_column) begin
+        s3_next.kind = KIND_OPPORTUNITY;
       end
     end
   end
 
-  // DECISION AT H1
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      high_take[h] = word_phase == 2'd1 && b_h1 && b_target_high && b_half == 1'(h);
-    end
-    for (int i = 0; i < 6; i++) begin
-      low_take[i] = word_phase == 2'd1 && b_h1 && !b_target_high && b_low_index == 3'(i);
+  // STAGE REGISTERS
+  // They load in every cycle. A stage that holds no byte in a cycle writes nothing from it.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      s1 <= STAGE_1_IDLE;
+      s2 <= STAGE_2_IDLE;
+      s3 <= STAGE_3_IDLE;
+    end else begin
+      s1 <= s1_next;
+      s2 <= s2_next;
+      s3 <= s3_next;
     end
   end
 
-  assign decision_action_now = b_target_high ? high_decision_action[b_half] : low_decision_action[b_low_index];
-  assign decision_value_now = b_target_high ? high_decision_value[b_half] : low_decision_value[b_low_index];
+  // LAST STAGE: byte and state update
+  // The entries of the byte's paths are the base of each ring, and the updated entries move to the write
+  // place as the rings turn at the end of the cycle.
+  logic         byte_valid;
+  logic [1:0]   decision_action_now;
+  logic [9:0]   decision_value_now;
+  logic [1:0]   event_action_now;
+  logic         aligned;                      // AU-4 or STS-1: 87 columns and reset pointer 522
+  logic [9:0]   target_pointer;
+  logic [3:0]   target_offset_row;
+  logic [6:0]   target_offset_column;
+  logic [1:0]   target_action;
+  logic [1:0]   word_action;
+  logic [9:0]   word_pointer;
+  logic [9:0]   inversion;
+  logic [15:0]  pointer_word;
+  logic [9:0]   maximum;
+  logic [9:0]   pointer_step;
+  logic [6:0]   offset_radix_last;
+  logic [3:0]   quotient;
+  logic [9:0]   realign_product;
+  logic [3:0]   offset_next_row;
+  logic [6:0]   offset_next_column;
+  logic [7:0]   event_count;
+  logic [7:0]   event_next;
+  logic         write_action;
+  logic         write_pointer;
+  logic         write_offset;
+  logic [2:0]   write_events;                 // increments, decrements, new data
+  logic [9:0]   new_pointer;
+  logic [3:0]   new_offset_row;
+  logic [14:0]  sequence_now;
+  logic [14:0]  sequence_next;
+  logic [7:0]   byte_value;
+  logic [7:0]   line_byte_first;
+  logic [7:0]   line_byte_second;
+
+  assign byte_valid = word_phase != 2'd0;
+  assign decision_action_now = word_phase == 2'd1 ? first_action : s3.decision_action;
+  assign decision_value_now = word_phase == 2'd1 ? first_value : s3.decision_value;
+  assign event_action_now = (word_phase == 2'd1 ? first_counted : s3.counted) ? decision_action_now : ACTION_NONE;
+  assign aligned = s3.sonet || s3.target_high;
+  assign target_pointer = (s3.target_high ? high_base.pointer : low_base.path.pointer)
+                          ^ (aligned ? POINTER_ALIGNED : 10'd0);
+  assign target_offset_row = (s3.target_high ? high_base.offset_row : low_base.path.offset_row)
+                             ^ (aligned ? OFFSET_ALIGNED : 4'd0);
+  assign target_offset_column = s3.target_high ? high_base.offset_column : low_base.path.offset_column;
+  assign target_action = s3.target_high ? high_base.action : low_base.path.action;
 
   // Pointer word NNNN SS IDIDIDIDID
-  assign word_action = b_h1 ? decision_action_now : b_action;
-  assign word_pointer = b_h1 && decision_action_now == ACTION_NEW ? decision_value_now : b_pointer;
+  assign word_action = s3.kind == KIND_H1 ? decision_action_now : target_action;
+  assign word_pointer = s3.kind == KIND_H1 && decision_action_now == ACTION_NEW ? decision_value_now
+                                                                               : target_pointer;
 
   always_comb begin
     case (word_action)
@@ -578,34 +548,111 @@ module tx_lane (
   end
 
   assign pointer_word = {word_action == ACTION_NEW ? 4'b1001 : 4'b0110,
-                         b_sonet && !b_target_high ? 2'b00 : 2'b10, word_pointer ^ inversion};
+                         s3.sonet && !s3.target_high ? 2'b00 : 2'b10, word_pointer ^ inversion};
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      c_kind <= KIND_CONSTANT;
-      c_constant <= '0;
-      c_justification_row <= 1'b0;
-      c_low_index <= '0;
-    end else if (word_phase == 2'd1) begin
-      c_kind <= kind_container == KIND_INFORMATION || kind_container == KIND_OPPORTUNITY ? kind_container
-                                                                                          : KIND_CONSTANT;
-      case (kind_container)
-        KIND_H1: c_constant <= pointer_word[15:8];
-        KIND_H2: c_constant <= pointer_word[7:0];
-        default: c_constant <= constant_container;
-      endcase
-      c_justification_row <= justification_row;
-      c_low_index <= b_low_index;
+  // The H2 byte is built from the old pointer, which then moves by one for an increment or a decrement.
+  assign maximum = aligned ? 10'd782 : 10'd764;
+
+  always_comb begin
+    if (target_action == ACTION_INCREMENT) begin
+      pointer_step = target_pointer == maximum ? 10'd0 : target_pointer + 10'd1;
+    end else begin
+      pointer_step = target_pointer == 10'd0 ? maximum : target_pointer - 10'd1;
     end
   end
 
-  // BYTE
-  assign sequence_now = low_sequence[c_low_index];
+  // Offset of a new pointer p: m = ceil(p / N), then row 9 - m and column N * m - p
+  assign offset_radix_last = aligned ? 7'd86 : 7'd84;
 
   always_comb begin
-    if (c_kind == KIND_INFORMATION) begin
+    quotient = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (target_pointer > (aligned ? 10'(87 * k) : 10'(85 * k))) begin
+        quotient = quotient + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    realign_product = '0;
+    for (int k = 1; k < 10; k++) begin
+      if (quotient == 4'(k)) begin
+        realign_product = aligned ? 10'(87 * k) : 10'(85 * k);
+      end
+    end
+  end
+
+  // An increment moves the offset one unit down, a decrement one up, and a new pointer sets it afresh.
+  always_comb begin
+    offset_next_row = target_offset_row;
+    offset_next_column = target_offset_column;
+    case (target_action)
+      ACTION_INCREMENT: begin
+        if (target_offset_column == 7'd0) begin
+          offset_next_column = offset_radix_last;
+          offset_next_row = target_offset_row == 4'd0 ? 4'd8 : target_offset_row - 4'd1;
+        end else begin
+          offset_next_column = target_offset_column - 7'd1;
+        end
+      end
+      ACTION_DECREMENT: begin
+        if (target_offset_column == offset_radix_last) begin
+          offset_next_column = 7'd0;
+          offset_next_row = target_offset_row == 4'd8 ? 4'd0 : target_offset_row + 4'd1;
+        end else begin
+          offset_next_column = target_offset_column + 7'd1;
+        end
+      end
+      ACTION_NEW: begin
+        offset_next_column = 7'(realign_product - target_pointer);
+        offset_next_row = quotient == 4'd0 ? 4'd0 : 4'd9 - quotient;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Event counters of the action sent, saturating at 255
+  always_comb begin
+    case (event_action_now)
+      ACTION_INCREMENT: event_count = s3.target_high ? high_base.increments : low_base.path.increments;
+      ACTION_DECREMENT: event_count = s3.target_high ? high_base.decrements : low_base.path.decrements;
+      default: event_count = s3.target_high ? high_base.new_data : low_base.path.new_data;
+    endcase
+  end
+
+  assign event_next = event_count == 8'hFF ? 8'hFF : event_count + 8'd1;
+
+  // New field values, each with the condition under which the byte writes it
+  assign write_action = s3.kind == KIND_H1;
+  assign write_pointer = (s3.kind == KIND_H1 && decision_action_now == ACTION_NEW)
+                         || (s3.kind == KIND_H2
+                             && (target_action == ACTION_INCREMENT || target_action == ACTION_DECREMENT));
+  assign write_offset = s3.update && target_action != ACTION_NONE;
+  assign new_pointer = (s3.kind == KIND_H1 ? decision_value_now : pointer_step)
+                       ^ (aligned ? POINTER_ALIGNED : 10'd0);
+  assign new_offset_row = offset_next_row ^ (aligned ? OFFSET_ALIGNED : 4'd0);
+
+  always_comb begin
+    write_events = '0;
+    if (s3.kind == KIND_H1) begin
+      case (event_action_now)
+        ACTION_INCREMENT: write_events[0] = 1'b1;
+        ACTION_DECREMENT: write_events[1] = 1'b1;
+        ACTION_NEW: write_events[2] = 1'b1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Tributary bits
+  assign sequence_now = ~low_base.prbs;
+
+  always_comb begin
+    if (s3.kind == KIND_INFORMATION) begin
       sequence_next = sequence_advance(sequence_now, 8);
-    end else if (c_justification_row) begin
+    end else if (s3.justification_row) begin
       sequence_next = sequence_advance(sequence_now, 6);
     end else begin
       sequence_next = sequence_advance(sequence_now, 5);
@@ -613,110 +660,183 @@ module tx_lane (
   end
 
   always_comb begin
-    case (c_kind)
+    case (s3.kind)
+      KIND_H1: byte_value = pointer_word[15:8];
+      KIND_H2: byte_value = pointer_word[7:0];
       KIND_INFORMATION: byte_value = sequence_now[14:7];
-      KIND_OPPORTUNITY: byte_value = c_justification_row ? {2'b00, sequence_now[14:9]} : {3'b000, sequence_now[14:10]};
-      default: byte_value = c_constant;
+      KIND_OPPORTUNITY: begin
+        byte_value = s3.justification_row ? {2'b00, sequence_now[14:9]} : {3'b000, sequence_now[14:10]};
+      end
+      default: byte_value = s3.constant;
     endcase
   end
 
+  // WORD
+  // Both bytes are registered and held over the launch at the end of phase 0.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      line_byte <= '0;
-    end else if (word_phase == 2'd2) begin
-      line_byte <= byte_value;
+      line_byte_first <= 8'hF6;
+      line_byte_second <= 8'hF6;
+    end else begin
+      if (word_phase == 2'd1) begin
+        line_byte_first <= byte_value;
+      end
+      if (word_phase == 2'd2) begin
+        line_byte_second <= byte_value;
+      end
     end
   end
 
-  // POINTER AND OFFSET WRITES
-  // They are made at the end of the second stage's first cycle. The H2 byte is built from the old pointer,
-  // which then moves by one for an increment or a decrement.
-  assign b_active = word_phase == 2'd1;
-  assign maximum = b_sonet || b_target_high ? 10'd782 : 10'd764;
-  assign pointer_update = b_active && b_h2 && (b_action == ACTION_INCREMENT || b_action == ACTION_DECREMENT);
-  assign offset_update = b_active && b_offset_write;
+  assign framed_word = {line_byte_first, line_byte_second};
+
+  // WRITE PLACE
+  // The byte's updates, the transmit reset, the restart of a path and the clearing of its events all come in
+  // at the write place. A restart waits there for its path.
+  logic [NUM_PATHS-1:0] restart_pending;
+  logic                 clear_match;
+  logic                 clear_high;
+  logic                 clear_low;
+  logic                 clear_high_events;
+  logic                 clear_low_events;
+  logic                 write_high;
+  logic                 write_low;
+  logic                 write_sequence;
+
+  assign clear_high = soft_reset_tx || restart_pending[4'(base_group)];
+  assign clear_low = soft_reset_tx || restart_pending[4'd4 + base_tributary];
+
+  // A register write clears a path's counters as its entry passes, and is acknowledged then.
+  assign clear_match = clear_events && read_path == (read_path < 4'd4 ? 4'(base_group) : 4'd4 + base_tributary);
+  assign clear_high_events = soft_reset_tx || (clear_match && read_path < 4'd4);
+  assign clear_low_events = soft_reset_tx || (clear_match && read_path >= 4'd4);
+  assign clear_done = clear_events && (soft_reset_tx || (rotate && clear_match));
+  assign write_high = byte_valid && s3.target_high;
+  assign write_low = byte_valid && !s3.target_high;
+  assign write_sequence = byte_valid && (s3.kind == KIND_INFORMATION || s3.kind == KIND_OPPORTUNITY);
 
   always_comb begin
-    if (b_action == ACTION_INCREMENT) begin
-      pointer_step = b_pointer == maximum ? 10'd0 : b_pointer + 10'd1;
-    end else begin
-      pointer_step = b_pointer == 10'd0 ? maximum : b_pointer - 10'd1;
+    high_write = high_base;
+    low_write = low_base;
+    if (write_high && write_action) begin
+      high_write.action = decision_action_now;
+    end
+    if (write_low && write_action) begin
+      low_write.path.action = decision_action_now;
+    end
+    if (write_high && write_pointer) begin
+      high_write.pointer = new_pointer;
+    end
+    if (write_low && write_pointer) begin
+      low_write.path.pointer = new_pointer;
+    end
+    if (write_high && write_offset) begin
+      high_write.offset_row = new_offset_row;
+      high_write.offset_column = offset_next_column;
+    end
+    if (write_low && write_offset) begin
+      low_write.path.offset_row = new_offset_row;
+      low_write.path.offset_column = offset_next_column;
+    end
+    if (write_high && write_events[0]) begin
+      high_write.increments = event_next;
+    end
+    if (write_low && write_events[0]) begin
+      low_write.path.increments = event_next;
+    end
+    if (write_high && write_events[1]) begin
+      high_write.decrements = event_next;
+    end
+    if (write_low && write_events[1]) begin
+      low_write.path.decrements = event_next;
+    end
+    if (write_high && write_events[2]) begin
+      high_write.new_data = event_next;
+    end
+    if (write_low && write_events[2]) begin
+      low_write.path.new_data = event_next;
+    end
+    if (write_sequence) begin
+      low_write.prbs = ~sequence_next;
+    end
+
+    if (clear_high) begin
+      high_write.pointer = '0;
+      high_write.action = '0;
+      high_write.offset_row = '0;
+      high_write.offset_column = '0;
+    end
+    if (clear_high_events) begin
+      high_write.increments = '0;
+      high_write.decrements = '0;
+      high_write.new_data = '0;
+    end
+    if (clear_low) begin
+      low_write.prbs = '0;
+      low_write.path.pointer = '0;
+      low_write.path.action = '0;
+      low_write.path.offset_row = '0;
+      low_write.path.offset_column = '0;
+    end
+    if (clear_low_events) begin
+      low_write.path.increments = '0;
+      low_write.path.decrements = '0;
+      low_write.path.new_data = '0;
     end
   end
 
-  // HIGH-ORDER PATH STATE
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int h = 0; h < 2; h++) begin
-        high_offset_row[h] <= OFFSET_ALIGNED;
-        high_offset_column[h] <= '0;
-        high_pointer[h] <= POINTER_ALIGNED;
-        high_action[h] <= ACTION_NONE;
-      end
+      restart_pending <= '0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        if (clear_high[h]) begin
-          high_offset_row[h] <= OFFSET_ALIGNED;
-          high_offset_column[h] <= '0;
-          high_pointer[h] <= POINTER_ALIGNED;
-          high_action[h] <= ACTION_NONE;
-        end else begin
-          if (high_take[h]) begin
-            high_action[h] <= decision_action_now;
-            if (decision_action_now == ACTION_NEW) begin
-              high_pointer[h] <= decision_value_now;
-            end
-          end
-          if (pointer_update && b_target_high && b_half == 1'(h)) begin
-            high_pointer[h] <= pointer_step;
-          end
-          if (offset_update && b_target_high && b_half == 1'(h)) begin
-            high_offset_row[h] <= b_offset_row;
-            high_offset_column[h] <= b_offset_column;
-          end
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        if (restart[p]) begin
+          restart_pending[p] <= 1'b1;
+        end else if (soft_reset_tx || (rotate && (p < 4 ? 2'(p) == base_group : 4'(p - 4) == base_tributary))) begin
+          restart_pending[p] <= 1'b0;
         end
       end
     end
   end
 
-  // TU-3 OR STS-1 PATH STATE
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int i = 0; i < 6; i++) begin
-        low_offset_row[i] <= '0;
-        low_offset_column[i] <= '0;
-        low_pointer[i] <= '0;
-        low_action[i] <= ACTION_NONE;
-        low_sequence[i] <= '1;
-      end
-    end else begin
-      for (int i = 0; i < 6; i++) begin
-        if (clear_low[i]) begin
-          low_offset_row[i] <= restart_sonet[i/3] ? OFFSET_ALIGNED : 4'd0;
-          low_offset_column[i] <= '0;
-          low_pointer[i] <= restart_sonet[i/3] ? POINTER_ALIGNED : 10'd0;
-          low_action[i] <= ACTION_NONE;
-          low_sequence[i] <= '1;
-        end else begin
-          if (low_take[i]) begin
-            low_action[i] <= decision_action_now;
-            if (decision_action_now == ACTION_NEW) begin
-              low_pointer[i] <= decision_value_now;
-            end
-          end
-          if (pointer_update && !b_target_high && b_low_index == 3'(i)) begin
-            low_pointer[i] <= pointer_step;
-          end
-          if (offset_update && !b_target_high && b_low_index == 3'(i)) begin
-            low_offset_row[i] <= b_offset_row;
-            low_offset_column[i] <= b_offset_column;
-          end
-          if (word_phase == 2'd2 && (c_kind == KIND_INFORMATION || c_kind == KIND_OPPORTUNITY)
-              && c_low_index == 3'(i)) begin
-            low_sequence[i] <= sequence_next;
-          end
-        end
-      end
+  // REGISTER READ
+  // Entry i of a ring holds step i + 3 beyond the write place. A path waiting for its restart, and every
+  // path in the transmit reset, reads as cleared.
+  logic [3:0]  read_tributary;
+  logic [3:0]  read_step;
+  logic [3:0]  read_head_step;                  // step of the head entry
+  logic [3:0]  read_low_index;
+  logic [1:0]  read_high_index;
+  logic [9:0]  read_stored_pointer;
+  logic [23:0] read_stored_events;
+  logic        read_high;
+  logic        read_aligned;
+
+  assign read_high = read_path < 4'd4;
+  assign read_tributary = read_path - 4'd4;
+  assign read_step = {2'(read_tributary % 4'd3), 2'(read_tributary / 4'd3)};
+  assign read_head_step = step_name >= 4'd9 ? step_name - 4'd9 : step_name + 4'd3;
+  assign read_low_index = read_step >= read_head_step ? read_step - read_head_step
+                                                      : read_step + 4'd12 - read_head_step;
+  assign read_high_index = read_path[1:0] - step_name[1:0] + 2'd1;
+  assign read_stored_pointer = read_high ? high_entries[read_high_index].pointer
+                                         : low_entries[read_low_index].path.pointer;
+  assign read_stored_events = read_high ? {high_entries[read_high_index].new_data,
+                                           high_entries[read_high_index].decrements,
+                                           high_entries[read_high_index].increments}
+                                        : {low_entries[read_low_index].path.new_data,
+                                           low_entries[read_low_index].path.decrements,
+                                           low_entries[read_low_index].path.increments};
+  assign read_aligned = read_high || sonet[2'(read_tributary / 4'd3)];
+
+  always_comb begin
+    read_pointer = read_stored_pointer;
+    if (soft_reset_tx || restart_pending[read_path]) begin
+      read_pointer = '0;
+    end
+    read_pointer = read_pointer ^ (read_aligned ? POINTER_ALIGNED : 10'd0);
+    read_events = read_stored_events;
+    if (soft_reset_tx) begin
+      read_events = '0;
     end
   end
 

@@ -4,6 +4,7 @@ module tx_offset
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic                 soft_reset_tx,
   input  logic                 reg_request,
   input  logic                 reg_write,
@@ -20,16 +21,16 @@ module tx_offset
   localparam int STEP_BITS = 18;
   localparam logic signed [31:0] STEP_LIMIT = 32'sd73644;  // floor(2^32 / 58320), one request in four frames
 
-  logic signed [STEP_BITS-1:0]       step [NUM_PATHS];   // offset limited to the largest legal rate
-  logic signed [STEP_BITS-1:0]       write_step;
-  logic [31:0]                       accumulator [NUM_PATHS];
-  logic [31:0]                       sum [NUM_PATHS];
-  logic                              write_strobe;
+  logic signed [STEP_BITS-1:0] step [NUM_PATHS];     // offset limited to the largest legal rate
+  logic signed [STEP_BITS-1:0] write_step;
+  logic [NUM_PATHS-1:0]        step_write;
+  logic [NUM_PATHS-1:0]        step_clock;
+  logic [31:0]                 accumulator [NUM_PATHS];
+  logic [31:0]                 sum [NUM_PATHS];
+  logic [STEP_BITS-1:0]        read_step;
 
   // OFFSET REGISTERS
   // A write is limited as it is stored, so a read returns the offset in effect.
-  assign write_strobe = reg_request && reg_write;
-
   always_comb begin
     if ($signed(reg_write_data) > STEP_LIMIT) begin
       write_step = STEP_BITS'(STEP_LIMIT);
@@ -40,18 +41,33 @@ module tx_offset
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int p = 0; p < NUM_PATHS; p++) begin
-        step[p] <= '0;
+  for (genvar p = 0; p < NUM_PATHS; p++) begin : g_step
+    assign step_write[p] = reg_request && reg_write && reg_address[3:0] == 4'(p);
+
+    clock_gate u_clock_gate (
+      .clock      (clock),
+      .enable     (step_write[p]),
+      .test_enable(scan_en),
+      .gated_clock(step_clock[p])
+    );
+
+    logic signed [STEP_BITS-1:0] stored;
+
+    always_ff @(posedge step_clock[p] or negedge reset_n) begin
+      if (!reset_n) begin
+        stored <= '0;
+      end else begin
+        stored <= write_step;
       end
-    end else if (write_strobe) begin
-      step[reg_address[3:0]] <= write_step;
     end
+
+    assign step[p] = stored;
   end
 
   // ACCUMULATORS
-  // Each loop is the adder and its overflow test alone, closed in one cycle.
+  // Each loop is the adder and its overflow test alone, closed in one cycle. The transmit reset clears the
+  // accumulators. Requests made in it need no clearing, since the arbiters take none while it lasts, and the
+  // cleared accumulators make none in its last cycle.
   always_comb begin
     for (int p = 0; p < NUM_PATHS; p++) begin
       sum[p] = accumulator[p] + 32'(step[p]);
@@ -63,17 +79,19 @@ module tx_offset
       for (int p = 0; p < NUM_PATHS; p++) begin
         accumulator[p] <= '0;
       end
-      offset_increment <= '0;
-      offset_decrement <= '0;
-    end else if (soft_reset_tx) begin
+    end else begin
       for (int p = 0; p < NUM_PATHS; p++) begin
-        accumulator[p] <= '0;
+        accumulator[p] <= soft_reset_tx ? '0 : sum[p];
       end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       offset_increment <= '0;
       offset_decrement <= '0;
     end else begin
       for (int p = 0; p < NUM_PATHS; p++) begin
-        accumulator[p] <= sum[p];
         offset_decrement[p] <= !accumulator[p][31] && !step[p][STEP_BITS-1] && sum[p][31];
         offset_increment[p] <= accumulator[p][31] && step[p][STEP_BITS-1] && !sum[p][31];
       end
@@ -81,14 +99,17 @@ module tx_offset
   end
 
   // READ
+  // Only the stored bits are registered. The upper bits of the word repeat the sign.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reg_ack <= 1'b0;
-      reg_read_data <= '0;
+      read_step <= '0;
     end else begin
       reg_ack <= reg_request;
-      reg_read_data <= reg_request && !reg_write ? 32'(step[reg_address[3:0]]) : '0;
+      read_step <= reg_request && !reg_write ? step[reg_address[3:0]] : '0;
     end
   end
+
+  assign reg_read_data = 32'($signed(read_step));
 
 endmodule

@@ -2,6 +2,7 @@
 module tx_pattern_engine (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        clear,           // transmit reset
   input  logic        run,
   input  logic [7:0]  first_entry,
@@ -28,10 +29,17 @@ module tx_pattern_engine (
   } state_t;
 
   state_t      state;
+  logic        active;
   logic        fetch_last;           // read data is valid in this cycle
-  logic [13:0] entry_wait;
-  logic [13:0] frame_count;
+  logic        fetch_load;
+  logic        frame_step;
   logic        due;
+  logic        count_step;
+  logic        entry_load;
+  logic [13:0] remaining;            // frame starts still to wait, 1 or 0 at the last
+  logic        entry_clock;
+  logic        count_clock;
+  logic        field_clock;
 
   // STATUS AND MEMORY READ
   assign running = state != STATE_IDLE;
@@ -39,29 +47,29 @@ module tx_pattern_engine (
   assign read_address = entry;
 
   // STEPPING
-  // A wait of 0 acts like a wait of 1, at the next frame start. The action and value outputs are the fields of
-  // the current entry, which still hold when the request leaves, as the next entry arrives three cycles later.
-  assign due = frame_count + 14'd1 >= entry_wait;
+  // The wait counts down from the entry's value, and the action is due at the frame start that finds 1 or 0
+  // left, so that 0 and 1 both mean the next frame. The action and value outputs are the fields of the
+  // current entry, which still hold when the request leaves, as the next entry arrives three cycles later.
+  assign active = run && !clear;
+  assign fetch_load = active && state == STATE_FETCH && fetch_last;
+  assign frame_step = active && state == STATE_COUNT && frame_start && !pause;
+  assign due = remaining <= 14'd1;
+  assign count_step = frame_step && !due;
+  assign entry_load = clear || (active && state == STATE_IDLE) || (frame_step && due);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
-      entry <= '0;
       fetch_last <= 1'b0;
-      action <= '0;
-      entry_wait <= '0;
-      value <= '0;
-      frame_count <= '0;
       request <= 1'b0;
-    end else if (clear || !run) begin
+    end else if (!active) begin
       state <= STATE_IDLE;
       fetch_last <= 1'b0;
       request <= 1'b0;
     end else begin
-      request <= 1'b0;
+      request <= frame_step && due && action != 2'd0;
       case (state)
         STATE_IDLE: begin
-          entry <= first_entry;
           state <= STATE_READ;
         end
         STATE_READ: begin
@@ -73,25 +81,70 @@ module tx_pattern_engine (
         STATE_FETCH: begin
           fetch_last <= 1'b1;
           if (fetch_last) begin
-            action <= read_data[31:30];
-            entry_wait <= read_data[29:16];
-            value <= read_data[9:0];
-            frame_count <= '0;
             state <= STATE_COUNT;
           end
         end
         default: begin
-          if (frame_start && !pause) begin
-            if (due) begin
-              request <= action != 2'd0;
-              entry <= entry == last_entry ? first_entry : entry + 8'd1;
-              state <= STATE_READ;
-            end else begin
-              frame_count <= frame_count + 14'd1;
-            end
+          if (frame_step && due) begin
+            state <= STATE_READ;
           end
         end
       endcase
+    end
+  end
+
+  // ENTRY, WAIT AND FIELDS
+  // The transmit reset clears the entry, which the engine reads again from the first entry when it runs.
+  clock_gate u_entry_gate (
+    .clock      (clock),
+    .enable     (entry_load),
+    .test_enable(scan_en),
+    .gated_clock(entry_clock)
+  );
+
+  clock_gate u_count_gate (
+    .clock      (clock),
+    .enable     (fetch_load || count_step),
+    .test_enable(scan_en),
+    .gated_clock(count_clock)
+  );
+
+  clock_gate u_field_gate (
+    .clock      (clock),
+    .enable     (fetch_load),
+    .test_enable(scan_en),
+    .gated_clock(field_clock)
+  );
+
+  always_ff @(posedge entry_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      entry <= '0;
+    end else if (clear) begin
+      entry <= '0;
+    end else if (state == STATE_IDLE || entry == last_entry) begin
+      entry <= first_entry;
+    end else begin
+      entry <= entry + 8'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      remaining <= '0;
+    end else if (state == STATE_FETCH) begin
+      remaining <= read_data[29:16];
+    end else begin
+      remaining <= remaining - 14'd1;
+    end
+  end
+
+  always_ff @(posedge field_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      action <= '0;
+      value <= '0;
+    end else begin
+      action <= read_data[31:30];
+      value <= read_data[9:0];
     end
   end
 

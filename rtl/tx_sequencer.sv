@@ -4,6 +4,7 @@ module tx_sequencer
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic                 soft_reset_tx,
   input  logic                 reg_request,
   input  logic                 reg_write,
@@ -78,35 +79,52 @@ module tx_sequencer
   assign write_strobe = reg_request && reg_write && !reg_address[12];
 
   // REGISTERS
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Each register loads through its own clock gate, straight from the write data.
+  logic [2:0] register_write;
+  logic [2:0] register_clock;
+
+  for (genvar r = 0; r < 3; r++) begin : g_register
+    assign register_write[r] = write_strobe && reg_address[3:0] == 4'(r);
+
+    clock_gate u_clock_gate (
+      .clock      (clock),
+      .enable     (register_write[r]),
+      .test_enable(scan_en),
+      .gated_clock(register_clock[r])
+    );
+  end
+
+  always_ff @(posedge register_clock[0] or negedge reset_n) begin
     if (!reset_n) begin
       run_high <= 1'b0;
       first_high <= '0;
       last_high <= '0;
       mask_high <= '0;
+    end else begin
+      run_high <= reg_write_data[0];
+      first_high <= reg_write_data[15:8];
+      last_high <= reg_write_data[23:16];
+      mask_high <= reg_write_data[27:24];
+    end
+  end
+
+  always_ff @(posedge register_clock[1] or negedge reset_n) begin
+    if (!reset_n) begin
       run_low <= 1'b0;
       first_low <= '0;
       last_low <= '0;
+    end else begin
+      run_low <= reg_write_data[0];
+      first_low <= reg_write_data[15:8];
+      last_low <= reg_write_data[23:16];
+    end
+  end
+
+  always_ff @(posedge register_clock[2] or negedge reset_n) begin
+    if (!reset_n) begin
       mask_low <= '0;
-    end else if (write_strobe) begin
-      case (reg_address[3:0])
-        ADDRESS_HIGH: begin
-          run_high <= reg_write_data[0];
-          first_high <= reg_write_data[15:8];
-          last_high <= reg_write_data[23:16];
-          mask_high <= reg_write_data[27:24];
-        end
-        ADDRESS_LOW: begin
-          run_low <= reg_write_data[0];
-          first_low <= reg_write_data[15:8];
-          last_low <= reg_write_data[23:16];
-        end
-        ADDRESS_LOW_MASK: begin
-          mask_low <= reg_write_data[11:0];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      mask_low <= reg_write_data[11:0];
     end
   end
 
@@ -131,6 +149,7 @@ module tx_sequencer
     tx_pattern_engine u_engine (
       .clock       (clock),
       .reset_n     (reset_n),
+      .scan_en     (scan_en),
       .clear       (soft_reset_tx),
       .run         (engine_run[k]),
       .first_entry (engine_first[k]),
