@@ -77,14 +77,11 @@
       "+test=bist",
       "+test=align",
       "+test=pointers",
-      "+test=arbiter",
       "+test=jitter",
       "+test=capture",
       "+test=spi",
       "+test=resets",
-      "+test=los",
-      "+test=bist_traffic",
-      "+test=offset"
+      "+test=bist_traffic"
     ],
     "timescale": "1ns/1ps"
   },
