@@ -23,7 +23,8 @@ read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence check of the placed netlist and leave the netlist as it is.
+synthesize -stages $::env(RESULTS_DIR)/stages
 report_results
 report_design_area
 report_cell_usage -flat > $::env(RESULTS_DIR)/synth_cells.rpt

@@ -9,7 +9,19 @@ PNR_THREADS := 4
 PNR := laypnr
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
+# Global and detailed routing take most of the run and scale with threads, so they get eight.
+ROUTE_THREADS := 8
+
+# The pad nets join the pad, its bond pad and the port by abutting pins, with no wire between them, which
+# the extraction counts as opens unless told to go on.
+export EXTRACT_ARGS := -allow_connection_faults
+
 # PICTURES AND FLOORPLAN RULES
 # The router's databases are not readable by OpenROAD itself, so these read the DEF that each stage writes.
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads 1 -no_splash -exit
+
+# GDS
+# The kit's seal ring and fill scripts run inside KLayout with the kit's technology loaded.
+LAYOUT_EDITOR := klayout
+LAYOUT_EDITOR_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(LAYOUT_EDITOR) -n sg13g2 -zz
