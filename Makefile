@@ -34,10 +34,16 @@ export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS := $(KIT_DIR)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/lef/$(name).lef)
 
-export LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
-export SYNTH_LIB_FILES := $(LIB_FILES)
+export TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
+export SYNTH_LIB_FILES := $(SLOW_LIB_FILES)
 
 # STAMPS
 # A stage runs again when the content of an input changes, not its date. Each stage keeps the checksums of
@@ -69,19 +75,36 @@ scan_swap_INPUT := $(RESULTS_DIR)/floorplan.odb
 pdn_INPUT := $(RESULTS_DIR)/scan_swap.odb
 global_place_INPUT := $(RESULTS_DIR)/pdn.odb flow/scan_stitch.tcl
 detail_place_INPUT := $(RESULTS_DIR)/global_place.odb
+clock_tree_INPUT := $(RESULTS_DIR)/detail_place.odb
+global_route_INPUT := $(RESULTS_DIR)/clock_tree.odb
+detail_route_INPUT := $(RESULTS_DIR)/global_route.odb
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/timing_check.tcl flow/supply_check.tcl \
-  $(SDC_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES)
+  $(SDC_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
-$(RESULTS_DIR)/%.stamp: $$($$*_INPUT) flow/%.tcl $(FLOW_COMMON) FORCE
+# The stages are named in full, since make would not chain one pattern rule through several stages.
+STAGES := floorplan scan_swap pdn global_place detail_place clock_tree global_route
+
+$(foreach stage,$(STAGES) detail_route,$(RESULTS_DIR)/$(stage).stamp): $(RESULTS_DIR)/%.stamp: $$($$*_INPUT) \
+  flow/%.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
+$(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).odb): $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 	$(PNR_RUN) flow/$*.tcl 2>&1 | tee $(LOG_DIR)/$*.log
 
-.PHONY: floorplan scan_swap pdn global_place detail_place place
-floorplan scan_swap pdn global_place detail_place: %: $(RESULTS_DIR)/%.odb
+# Detailed routing ends the layout with the filled database, its DEF and the final netlist.
+FINAL_FILES := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v
+
+$(FINAL_FILES) &: $(RESULTS_DIR)/detail_route.stamp
+	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
+
+$(RESULTS_DIR)/global_route.odb $(FINAL_FILES): private PNR_THREADS := $(ROUTE_THREADS)
+
+.PHONY: floorplan scan_swap pdn global_place detail_place place clock_tree global_route detail_route route
+$(STAGES): %: $(RESULTS_DIR)/%.odb
 place: detail_place
+detail_route: $(RESULTS_DIR)/final.odb
+route: detail_route
 
 # FLOORPLAN RULES
 .PHONY: check_floorplan check_floorplan_fails
@@ -94,12 +117,73 @@ check_floorplan_fails:
 	! CHECK_DEF=tests/cases/rotated_sram.def $(VIEWER_RUN) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_fails.log 2>&1
 	grep "FAIL orientation: .* is turned by 90 degrees" $(LOG_DIR)/check_floorplan_fails.log
 
-# PICTURE
-.PHONY: picture
+# GDS
+# The layout's cells, pads, bond pads and SRAMs are streamed from the platform's and the kit's GDS. The seal
+# ring comes from the kit's own script, which takes the ring's width along y and its height along x. Fill
+# goes into the top cell last.
+export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(name).gds)
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
+  $(RESULTS_DIR)/final.def)
+
+.PHONY: gds
+gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
+
+$(RESULTS_DIR)/gds.stamp: $(RESULTS_DIR)/final.def flow/gds.py flow/fill.py $(GDS_FILES) $(TECH_LEF) $(SC_LEF) \
+  $(ADDITIONAL_LEFS) FORCE
+	$(stamp)
+
+$(RESULTS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/gds.stamp
+	$(LAYOUT_EDITOR_RUN) -r flow/gds.py -rd output=$(RESULTS_DIR)/streamed.gds 2>&1 | tee $(LOG_DIR)/gds.log
+	$(LAYOUT_EDITOR_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS_DIR)/streamed.gds \
+	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(RESULTS_DIR)/sealed.gds 2>&1 | \
+	  tee -a $(LOG_DIR)/gds.log
+	$(LAYOUT_EDITOR_RUN) -r flow/fill.py -rd input=$(RESULTS_DIR)/sealed.gds -rd output=$@ 2>&1 | tee -a $(LOG_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session of their own, with that corner's libraries alone.
+export HANDOFF_DIR := $(RESULTS_DIR)/handoff
+CORNER_NAMES := slow typ fast
+MODE_NAMES := func bist shift
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+  $(foreach corner,$(CORNER_NAMES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+  $(foreach mode,$(MODE_NAMES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract.log
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef &: $(RESULTS_DIR)/final.odb flow/timing_model.tcl \
+  constraints/func.sdc constraints/board.sdc
+	@mkdir -p $(@D)
+	CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/timing_model_$*.log
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef flow/mode_constraints.tcl $(SDC_FILES)
+	MODE=$* $(PNR_RUN) flow/mode_constraints.tcl 2>&1 | tee $(LOG_DIR)/mode_constraints_$*.log
+
+# PICTURES
+.PHONY: picture picture_routed
 picture: $(RESULTS_DIR)/eisack.png
+picture_routed: $(RESULTS_DIR)/eisack_routed.png
 
 $(RESULTS_DIR)/eisack.png: $(RESULTS_DIR)/detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/detail_place.def PICTURE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+
+$(RESULTS_DIR)/eisack_routed.png: $(RESULTS_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_WIRES=1 PICTURE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | \
+	  tee $(LOG_DIR)/picture_routed.log
 
 # EARLY SIGN-OFF
 .PHONY: early
@@ -112,3 +196,5 @@ early: $(RESULTS_DIR)/global_place.odb
 .PHONY: clean
 clean:
 	rm -rf $(RESULTS_DIR)
+
+include checks.mk

@@ -7,10 +7,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # IMAGE
-# Wires and the supply grid would cover the cells at this scale, so the picture shows cells, SRAMs and pads.
+# At this scale the supply grid would cover everything else, so it is left out. The placed picture shows
+# cells, SRAMs and pads alone. The routed one adds the signal and clock wires.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -width 1200 \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

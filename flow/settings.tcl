@@ -1,8 +1,16 @@
 # FLOORPLAN
-# The core is 2916 sites by 493 rows, taller than wide by about 4:3. Its corner lies on the 0.48 um track grid
-# in x and on a row boundary in y, so the 0.42 um tracks meet the rows.
-set core_area {359.52 362.88 1759.20 2226.42}
-set die_area {0 0 2118.72 2589.30}
+# The core is counted in sites of 0.48 um and rows of 3.78 um, taller than wide by about 4:3. Its corner lies
+# on the 0.48 um track grid in x and on a row boundary in y, so the 0.42 um tracks meet the rows. The margin
+# on each side holds the power ring, the pad ring, the bond pads and the seal ring.
+set core_sites 3270
+set core_rows 555
+set core_margin {359.52 362.88}
+
+lassign $core_margin margin_x margin_y
+set core_width [format %.2f [expr {0.48 * $core_sites}]]
+set core_height [format %.2f [expr {3.78 * $core_rows}]]
+set core_area [list $margin_x $margin_y [format %.2f [expr {$margin_x + $core_width}]] [format %.2f [expr {$margin_y + $core_height}]]]
+set die_area [list 0 0 [format %.2f [expr {2 * $margin_x + $core_width}]] [format %.2f [expr {2 * $margin_y + $core_height}]]]
 
 # Bond pads (70 um) and the seal ring margin (70 um) lie outside the pad ring.
 set io_offset 140.0
@@ -79,3 +87,31 @@ set placed_utilization {46.0 54.0}
 # SCAN
 set scan_chains 16
 set scan_balance 2
+
+# CLOCK TREE
+# The kit's Liberty limits every net to a fanout of 8, clock nets too, so no cluster of sinks is larger.
+# The skew bound keeps the registers at the ports within the port budgets' share of the period.
+set clock_cluster_size 8
+set clock_max_skew 0.2
+
+# An SRAM joins a leaf of the register tree within this reach of its clock pin, in um, or gets a leaf of its own.
+set sram_clock_reach 50.0
+
+# TIMING REPAIR
+# The SRAMs' inputs need up to 0.9 ns of hold at the slow corner, more than a flop's clock-to-output, so
+# hold is repaired with a margin.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 carry the access to the cells' pins, so global routing leaves much of them free.
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# DETAILED ROUTE
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+
+# Decap cells break the kit's Metal1 rules beside routed wires, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

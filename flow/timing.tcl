@@ -1,5 +1,7 @@
 # WIRES
-# Estimates before routing take the technology LEF's figures of the layers that carry most of the wiring.
+# The layers take the platform's figures, which were fitted to extraction. Estimates before routing take
+# those of the layers that carry most of the wiring.
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 

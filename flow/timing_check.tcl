@@ -14,7 +14,7 @@ set setup_log [utl::redirectStringEnd]
 set untimed {}
 foreach line [split $setup_log \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name] || $name in $clock_sources} {
+  if {$name eq "" || [regexp {^(Warning:|\[(INFO|WARNING) )} $name] || $name in $clock_sources} {
     continue
   }
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $name]]]

@@ -1,0 +1,107 @@
+include tools/equiv.mk
+include tools/sim.mk
+
+# NETLISTS FROM THE LAYOUT
+$(RESULTS_DIR)/netlist/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(LOG_DIR)/netlist_$*.log
+
+# RESET FROM UNKNOWN
+# The RTL and the synthesized netlist start from X, and no control output may stay unknown after reset.
+RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
+
+.PHONY: reset_x reset_x_fails
+reset_x: $(RESULTS_DIR)/synth.v $(RESET_X_BENCH)
+	@mkdir -p $(LOG_DIR)
+	$(call simulate,reset_x_tb,$(RTL_FILES) $(RESET_X_BENCH)) 2>&1 | tee $(LOG_DIR)/reset_x_rtl.log
+	grep -q "RESET X PASS" $(LOG_DIR)/reset_x_rtl.log
+	$(call simulate,reset_x_tb,$(RESULTS_DIR)/synth.v $(RESET_X_BENCH)) 2>&1 | tee $(LOG_DIR)/reset_x_synth.log
+	grep -q "RESET X PASS" $(LOG_DIR)/reset_x_synth.log
+
+# Without a reset the outputs must be found unknown.
+reset_x_fails: $(RESULTS_DIR)/synth.v $(RESET_X_BENCH)
+	@mkdir -p $(LOG_DIR)
+	! $(call simulate,reset_x_tb,$(RESULTS_DIR)/synth.v $(RESET_X_BENCH)) +no_reset > $(LOG_DIR)/reset_x_fails.log 2>&1
+	grep "RESET X FAIL" $(LOG_DIR)/reset_x_fails.log
+
+# SCAN SHIFT
+# The chains are traced in the netlist of the detailed placement, and every chain must deliver its pattern
+# after its own latency in shift mode.
+SCAN_DIR = $(RESULTS_DIR)/scan
+SCAN_NETLIST = $(RESULTS_DIR)/netlist/detail_place.v
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+
+$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D) $(LOG_DIR)
+	python3 scripts/scan_chains.py $< --plusargs $@ 2>&1 | tee $(LOG_DIR)/scan_chains.log
+
+.PHONY: scan_shift scan_shift_fails
+scan_shift: $(SCAN_DIR)/chains.args $(SCAN_BENCH)
+	$(call simulate,scan_shift_tb,$(SCAN_NETLIST) $(SCAN_BENCH)) $$(cat $<) 2>&1 | tee $(LOG_DIR)/scan_shift.log
+	grep -q "SCAN SHIFT PASS" $(LOG_DIR)/scan_shift.log
+
+# A copy of the netlist with the scan input of the middle flop of chain 2 left open must fail the trace, and
+# chain 2 must fail in simulation with the figures of the intact netlist.
+$(SCAN_DIR)/cut.v: $(SCAN_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< --cut 2 $@ > /dev/null
+
+scan_shift_fails: $(SCAN_DIR)/cut.v $(SCAN_DIR)/chains.args $(SCAN_BENCH)
+	! python3 scripts/scan_chains.py $< > $(LOG_DIR)/scan_chains_fails.log 2>&1
+	grep "FAIL chain 2: .* reaches nothing" $(LOG_DIR)/scan_chains_fails.log
+	! $(call simulate,scan_shift_tb,$< $(SCAN_BENCH)) $$(cat $(SCAN_DIR)/chains.args) > $(LOG_DIR)/scan_shift_fails.log 2>&1
+	grep -E "^chain  2: .*, +[1-9][0-9]* wrong" $(LOG_DIR)/scan_shift_fails.log
+
+# CLOCK BUFFER IR DROP
+# The static drop at every cell of the clock trees, from the voltage files of the sign-off run.
+CLOCK_IR_DEF ?= $(RESULTS_DIR)/final.def
+CLOCK_IR_DIR ?= build/signoff/$(DESIGN_NAME)/ir
+CLOCK_IR_LIMIT_MV := 12.96
+
+.PHONY: clock_ir clock_ir_fails
+clock_ir:
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/check_clock_ir.py --def $(CLOCK_IR_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --voltages $(CLOCK_IR_DIR) --supply 1.08 --limit-mv $(CLOCK_IR_LIMIT_MV) 2>&1 | tee $(LOG_DIR)/clock_ir.log
+
+# A hand-written tree with one buffer 14.2 mV below the supply must fail. Its data buffer drops more but is
+# no part of the tree.
+clock_ir_fails:
+	@mkdir -p $(LOG_DIR)
+	! python3 scripts/check_clock_ir.py --def tests/cases/clock_ir/tree.def --lef $(SC_LEF) \
+	  --voltages tests/cases/clock_ir --supply 1.08 --limit-mv $(CLOCK_IR_LIMIT_MV) > $(LOG_DIR)/clock_ir_fails.log 2>&1
+	grep "FAIL clkbuf_1_0_0_clk .* 14.2 mV" $(LOG_DIR)/clock_ir_fails.log
+	! grep u_data_buffer $(LOG_DIR)/clock_ir_fails.log
+
+# FUNCTION
+# The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
+# empties its folder first.
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: function
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := function global_place equiv equiv_fails early detail_place check_floorplan check_floorplan_fails \
+  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails
+
+.PHONY: ci
+ci:
+	@mkdir -p $(LOG_DIR)
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# The whole chip from a clean checkout to GDS, then the sign-off run and the project's own checks.
+.PHONY: signoff
+signoff: gds handoff
+	-signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan

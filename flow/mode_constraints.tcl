@@ -1,0 +1,14 @@
+# LIBERTY
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/final.odb
+read_spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_slow.spef
+
+# CONSTRAINTS
+# The mode's constraints are read after the tree, so the written file holds the port delays against the
+# registers that the tree put at the mean clock arrival, and no script of its own.
+set mode $::env(MODE)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+write_sdc $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$mode.sdc
