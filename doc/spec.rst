@@ -400,8 +400,15 @@ hold ends.
 Hold
 ~~~~
 
-A channel is held while any of LOS, OOF or LOF is set, while its TU-3 or STS-1 path is in AIS or LOP, or, in
-an SDH group, while its AU-4 is in AIS or LOP. The receive soft reset holds every channel.
+A channel is held while any of LOS, OOF or LOF is set, while its TU-3 or STS-1 path is in AIS or LOP or not
+yet acquired, or, in an SDH group, while its AU-4 is in AIS or LOP or not yet acquired. A path is acquired
+once it has been confirmed since it entered NORM. Before that its pointer gives no container position, so its
+counts are zero, and the hold keeps the loop from reading them as a lost signal. Later justifications and new
+data do not end the acquired state. The receive soft reset holds every channel.
+
+While a channel is held, ``CH_FREQUENCY`` reads bits 39 to 8 of ``Fn + (Q >>> 16)`` from the start of the hold.
+A hold without words, as in LOS, has no sample that would bring ``F`` to that value, and the register still
+shows the frequency that the loop holds.
 
 Memory BIST
 -----------

@@ -108,7 +108,7 @@ module channel #(
       word_count     <= counts[4*tributary +: 4];
       word_tributary <= tributary;
       word_e3        <= tributary_types[tributary];
-      word_hold      <= hold;
+      word_hold      <= hold && !soft_reset;
       word_event     <= trigger_source && !soft_reset;
     end
   end

@@ -202,6 +202,6 @@ module channel_capture (
 
   assign memory_write = write_pending && capture_step && !bist_busy;
   assign settling     = settle_count != 16'd0;
-  assign running      = enable && (!one_shot || recording);
+  assign running      = enable && !clear && (!one_shot || recording);
 
 endmodule

@@ -370,8 +370,21 @@ module channel_dpll (
   end
 
   // OUTPUTS
-  // Before the first word after a reset the register shows the nominal word of the selected type.
-  assign phase     = measured_phase[36:5];
-  assign frequency = started ? frequency_word[39:8] : nominal[39:8];
+  // Before the first word after a reset the register shows the nominal word of the selected type. While held it
+  // shows Fn + (Q >>> 16) at once, since a hold without words (LOS) has no sample to bring F there.
+  logic [31:0] held_frequency;
+
+  assign held_frequency = 32'((nominal + integrator[55:16]) >> 8);
+  assign phase          = measured_phase[36:5];
+
+  always_comb begin
+    if (!started) begin
+      frequency = nominal[39:8];
+    end else if (held) begin
+      frequency = held_frequency;
+    end else begin
+      frequency = frequency_word[39:8];
+    end
+  end
 
 endmodule

@@ -58,6 +58,7 @@ module rx_pointer
     logic [2:0] invalid_count;
     logic [1:0] block;               // frames until a justification is taken again
     logic       confirmed;           // accepted pointer received as a normal pointer since it was taken
+    logic       acquired;            // confirmed once since the path entered NORM
   } path_state_t;
 
   typedef struct packed {
@@ -731,6 +732,7 @@ module rx_pointer
       state_new.block = 2'd2;
       state_new.confirmed = 1'b0;
     end
+    state_new.acquired = state_new.state == NORM && (state_now.acquired || state_new.confirmed);
   end
 
   always_comb begin
@@ -894,11 +896,13 @@ module rx_pointer
     if (alarm_entered) begin
       alarm_set[engine_path] = 1'b1;
     end
+    // A path counts as alarmed until its first pointer is confirmed, so that the channels stay held while
+    // it is acquired and their loops never see the zero counts of that time.
     for (int p = 0; p < NUM_PATHS; p++) begin
-      path_alarm[p] = path_state[p].state != NORM;
+      path_alarm[p] = path_state[p].state != NORM || !path_state[p].acquired;
     end
     for (int t = 0; t < NUM_TRIBUTARIES; t++) begin
-      path_alarm[4+t] = path_state[4+t].state != NORM || held[t];
+      path_alarm[4+t] = path_state[4+t].state != NORM || !path_state[4+t].acquired || held[t];
     end
   end
 

@@ -856,6 +856,7 @@ package eisack_model;
     longint phase;        // P, 40 bits
     longint nominal;      // N, 40 bits
     longint frequency;    // F, 40 bits
+    longint next_frequency;   // F of the latest sample, in use after the next one
     longint integral;     // Q, signed 56 bits
     int words;
     int low;
@@ -892,6 +893,7 @@ package eisack_model;
       nominal = phase;
       integral = 0;
       frequency = nominal_word();
+      next_frequency = frequency;
       words = 0;
       low = 0;
       wide = 0;
@@ -938,12 +940,13 @@ package eisack_model;
     function void sample();
       longint error;
       int previous;
+      frequency = next_frequency;
       if (!held) begin
         error = sign40((longint'(gapped) << 24) - phase);
         integral = sign56(integral + ((error <<< 16) >>> ki));
-        frequency = (nominal_word() + (error >>> kp) + (integral >>> 16)) & MASK40;
+        next_frequency = (nominal_word() + (error >>> kp) + (integral >>> 16)) & MASK40;
       end else begin
-        frequency = (nominal_word() + (integral >>> 16)) & MASK40;
+        next_frequency = (nominal_word() + (integral >>> 16)) & MASK40;
       end
       measured = int'(((phase - nominal) & MASK40) >> 8);
       previous = low;

@@ -599,6 +599,16 @@ module eisack_tb;
       fail($sformatf("%s: RX_STATUS offset %0d for a line at offset %0d", what, data[19:16], bit_offset));
   endtask
 
+  // Polls a channel until it is neither held nor settling, that is until its paths are acquired.
+  task automatic wait_capturing(int i, longint limit, string what);
+    bit [31:0] data;
+    longint stop = cycle + limit;
+    do begin
+      channel_read(i, CH_STATUS, data);
+    end while (data[1:0] != 2'b00 && cycle < stop);
+    if (data[1:0] != 2'b00) fail($sformatf("%s: channel %0d still held or settling after %0d cycles", what, i, limit));
+  endtask
+
   // RUN END
   task automatic finish_run();
     int model_errors = tx_check.errors + tx_check.prbs_errors() + own_line.errors + spi.miso_errors;
@@ -1223,7 +1233,7 @@ module eisack_tb;
     int flips = 0;
     int last_kind = 0;
 
-    watchdog_cycles = 180_000;
+    watchdog_cycles = 260_000;
     source_mode = SOURCE_LOOP;
     bit_offset = 12;
     chip_reset(16);
@@ -1246,6 +1256,7 @@ module eisack_tb;
     channel_write(0, CH_GAINS, 32'h0000_1309);
     channel_write(0, CH_CONTROL, channel_control(1, 0, 3, 0, 0));
     wait_in_frame(3 * FRAME_CYCLES, "loop");
+    wait_capturing(0, 12 * FRAME_CYCLES, "loop");
     wait_cycles(3000);
 
     // Host reads of the address being written. In the loop a sample is written every 24 cycles, so a read
@@ -1543,6 +1554,9 @@ module eisack_tb;
   endtask
 
   // CAPTURE
+  // After alignment the chip passes a tributary's bits only from its next container start, while the bench's
+  // receiver is in frame from the first word. The channel runs therefore enable their channels one frame after
+  // alignment, when both give the same counts.
   task automatic run_capture();
     bit [31:0] data;
     bit [31:0] status;
@@ -1568,6 +1582,7 @@ module eisack_tb;
     read_chip_id();
     reg_write(IRQ_ENABLE, 32'h1 << (8 + ch));
     wait_in_frame(3 * FRAME_CYCLES, "own line");
+    wait_cycles(FRAME_CYCLES);
     channel_write(ch, CH_GAINS, gains);
     channel_write(ch, CH_DECIMATION, decimation);
     channel_write(ch, CH_PRETRIGGER, pre);
@@ -1639,8 +1654,11 @@ module eisack_tb;
   bit jitter_e3[MAX_CHANNELS];
   int jitter_final_gains[MAX_CHANNELS];
   longint jitter_enable[MAX_CHANNELS];
-  longint jitter_gain_issue[MAX_CHANNELS][$];
-  int jitter_gain_value[MAX_CHANNELS][$];
+  // Gain writes of all channels in one list each, since Verilator loses push_back on a queue inside an
+  // unpacked array whose size is not a power of two.
+  int jitter_gain_channel[$];
+  longint jitter_gain_issue[$];
+  int jitter_gain_value[$];
   longint jitter_clear[MAX_CHANNELS];
   longint jitter_read_issue[MAX_CHANNELS][4];
   bit [31:0] jitter_read[MAX_CHANNELS][4];
@@ -1648,8 +1666,9 @@ module eisack_tb;
 
   task automatic channel_gains(int i, int gains);
     channel_write(i, CH_GAINS, gains);
-    jitter_gain_issue[i].push_back(spi.issue_cycle);
-    jitter_gain_value[i].push_back(gains);
+    jitter_gain_channel.push_back(i);
+    jitter_gain_issue.push_back(spi.issue_cycle);
+    jitter_gain_value.push_back(gains);
   endtask
 
   task automatic read_peaks(int i);
@@ -1674,8 +1693,8 @@ module eisack_tb;
     bit any = 0;
     m.settle = 0;
     for (int k = 0; k < 4; k++) read_word[k] = words_before(jitter_read_issue[i][k]);
-    for (int g = 0; g < jitter_gain_issue[i].size(); g++)
-      trace.schedule(words_before(jitter_gain_issue[i][g]) + delay, jitter_gain_value[i][g]);
+    foreach (jitter_gain_issue[g])
+      if (jitter_gain_channel[g] == i) trace.schedule(words_before(jitter_gain_issue[g]) + delay, jitter_gain_value[g]);
     trace.run(m, records[jitter_tributary[i]], start, read_word[3] + 48);
     running = '{32'h8000_0000, 32'h7FFF_FFFF, 32'h8000_0000, 32'h7FFF_FFFF};
     hit = '{0, 0, 0, 0};
@@ -1749,6 +1768,7 @@ module eisack_tb;
     set_structure(sonet, e3);
     set_tx_model_structure(sonet, e3);
     wait_in_frame(3 * FRAME_CYCLES, "own line");
+    wait_cycles(FRAME_CYCLES);
 
     for (int i = 0; i < clean + steps; i++) begin
       jitter_tributary[i] = i < clean ? clean_tributaries[i] : (i == clean ? 1 : 6);
@@ -1821,7 +1841,7 @@ module eisack_tb;
   // so that they cross them part way through. The channels count words, not cycles, and still read as the
   // model does.
   task automatic run_jitter();
-    watchdog_cycles = 150_000;
+    watchdog_cycles = 165_000;
     rx_phase_ns = 3.0 * period_ns - 0.4;
     clean_and_step(1, 0.9);
   endtask
