@@ -511,12 +511,14 @@ Floorplan
 Sizes
 ~~~~~
 
-The planned size is 36,000 cells with six channels before scan. At an average of about 25 um2 a cell after
-scan, the clock tree and repair, the cells take about 0.90 mm2. The eight SRAMs take 0.58 mm2 (six of
-416.64 x 191.34 um and two of 416.64 x 118.78 um). At 56% utilization the core is
-``(0.90 + 0.58) / 0.56 = 2.64 mm2``, which at 3:4 is about 1.40 x 1.87 mm. Each side adds the 180 um pad cells,
-about 70 um for the bond pads, and the seal ring with its spacing, so the die is about 2.12 x 2.59 mm. These
-figures are replaced by those of the first placement.
+The plan counted 36,000 cells. The first synthesis counted about 90,000, and after an area pass of the
+channel and transmit units the chip has 52,841 cells with six channels (10,517 of them flops), which is the
+planned size from now on. The counts by unit are kept in ``runs/``. The cells take 0.92 mm2 after synthesis,
+about 1.07 mm2 once the flops become scan flops, and 1.16 mm2 after the clock tree and the repairs. The eight
+SRAMs take 0.58 mm2 (six of 416.64 x 191.34 um and two of 416.64 x 118.78 um). At 56% the core is
+``(1.16 + 0.58) / 0.56 = 3.11 mm2``, which at 3:4 is 1524.48 x 2033.64 um (3176 sites of 0.48 um by 538
+rows of 3.78 um). Each side adds 359.52 um in x and 362.88 um in y for the power ring, the 180 um pad cells,
+the 70 um bond pads and the seal ring, so the die is 2243.52 x 2759.40 um, or 6.19 mm2.
 
 Arrangement
 ~~~~~~~~~~~

@@ -92,7 +92,8 @@ foreach {inst net} $sram_clocks {
     if {$distance <= $sram_clock_reach && [load_count $leaf] + 2 <= $clock_cluster_size} {
       set joined $leaf
     } elseif {[load_count $input] < $clock_cluster_size} {
-      set copy [odb::dbInst_create $block [$driver getMaster] sram_clock_[incr copies]]
+      # Buffer and net take different names, since a netlist reader refuses a cell named like a net.
+      set copy [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer_[incr copies]]
       set joined [odb::dbNet_create $block sram_clock_$copies]
       [$copy findITerm A] connect $input
       [$copy findITerm [expr {[[$driver getMaster] findMTerm X] eq "NULL" ? "Y" : "X"}]] connect $joined

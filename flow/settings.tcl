@@ -1,9 +1,10 @@
 # FLOORPLAN
-# The core is counted in sites of 0.48 um and rows of 3.78 um, taller than wide by about 4:3. Its corner lies
+# The core is sized for 56% once routed: 1.74 mm2 of cells and SRAMs at the first routing over 3.10 mm2.
+# It is counted in sites of 0.48 um and rows of 3.78 um, taller than wide by about 4:3. Its corner lies
 # on the 0.48 um track grid in x and on a row boundary in y, so the 0.42 um tracks meet the rows. The margin
 # on each side holds the power ring, the pad ring, the bond pads and the seal ring.
-set core_sites 3270
-set core_rows 555
+set core_sites 3176
+set core_rows 538
 set core_margin {359.52 362.88}
 
 lassign $core_margin margin_x margin_y
@@ -61,6 +62,11 @@ set macro_plan {
 set macro_halo_pins 6.0
 set macro_halo_sides 3.0
 
+# Gap in um between neighbouring SRAMs, across a strip and up a middle stack. The kit's SRAMs draw Metal1
+# and Metal2 within 0.06 um of their edges, so SRAMs that abut break the metal spacing rules.
+set macro_gap_x 2.88
+set macro_gap_y 3.78
+
 # Signal routing layers
 set min_routing_layer Metal2
 set max_routing_layer Metal5
@@ -81,8 +87,8 @@ set sram_strap_pitch 20.16
 set place_density 0.62
 
 # Utilization of cells and SRAMs over the core once placed, scan flops included. The clock tree and the
-# timing repairs add a few points on the way to the 56% of the routed chip.
-set placed_utilization {46.0 54.0}
+# timing repairs add about two points on the way to the 56% of the routed chip.
+set placed_utilization {52.0 56.0}
 
 # SCAN
 set scan_chains 16

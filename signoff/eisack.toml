@@ -1,10 +1,20 @@
 include = "signoff/eisack.limits.toml"
 design = "design.json"
 
+# The flow's results folder; -D results=FOLDER judges another build of the same commit.
+[vars]
+results = "build/eisack"
+
 [files]
-synth = "build/eisack/synth.v"
-def = "build/eisack/final.def"
-gds = "build/eisack/eisack.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/eisack.gds"
+
+# POWER
+# Activity counts from the time at which every channel captures, which the virus run prints, so that the
+# acquisition frames, when the channels are held, do not dilute the virus current.
+[power]
+from_ns = "capture_all_ns"
 
 # VIEWS
 # The flow's views: the platform's technology and cells, with the kit's pads and the platform's bond pad,
@@ -96,15 +106,57 @@ stage = "layout"
 reason = "Flops become scan flops after the floorplan and are stitched into 16 chains after global placement. The chain ends replace the tied inputs of the pad-side muxes, which pass the functional data while scan_en is 0, so every port is still compared."
 
 # CROSSINGS
-# To be listed once the RTL names are known:
-# - rst_n, scheme reset, modes func and bist: the reset synchronizers of clk and rx_clk, and the SPI flops' own
-#   resets, which rst_n drives directly
-# - the same, scheme other, mode shift: test mode bypasses the reset synchronizers and the clock muxes
-# - rx_data, synchroniser: the pad register on rx_clk takes an outside pin
-# - receive FIFO write pointer, synchroniser, into clk: Gray code
-# - receive FIFO read pointer, synchroniser, into rx_clk: Gray code
-# - receive FIFO words, qualified: read only behind the synchronized write pointer
-# - rx_clk activity monitor, synchroniser, into clk: rx_clk divided by 8
-# - SPI request toggle, synchroniser, into clk
-# - SPI command, address and write data, qualified: held until the request toggle has been taken
-# - SPI read data, qualified: held in a clk register until shifted out on spi_sclk
+# The SPI flops take the raw chip reset. spi_sclk idles low whenever rst_n rises, since no frame may start
+# within 1 us of the release, so no edge of spi_sclk meets the release.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_host.u_spi.*"]
+modes = ["func", "bist"]
+reason = "spi_sclk is idle when the chip reset is released; the interface forbids a frame in the first 1 us"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "an outside pin, released by the reset synchronizers of clk and rx_clk"
+
+# In shift mode the reset synchronizers are bypassed and every domain runs on clk, so rst_n is a static
+# input driven by the tester between patterns.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode drives every flop reset from rst_n directly, and the tester holds it during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_capture.write_gray*"]
+reason = "receive FIFO write pointer in Gray code, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_capture.divider*"]
+reason = "rx_clk divided by 8, a toggle for the loss-of-signal monitor"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_capture.g_word*"]
+gated_by = ["u_core.u_rx_capture.u_pointer_synchronizer.*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.u_spi.request_toggle*"]
+reason = "SPI request toggle, one change per frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi.request_address*", "u_core.u_host.u_spi.request_write*", "u_core.u_host.u_spi.shift_in*"]
+gated_by = ["u_core.u_host.u_bridge.u_toggle_synchronizer.*"]
+reason = "SPI command, address and write data, held from the toggle until the next frame and taken behind the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host.u_bridge.read_data_hold*"]
+reason = "read data is held in a clk register from the access, at most 40 clk cycles after the request, until the next request; the SPI side loads it eight spi_sclk periods (800 ns at 10 MHz) after the request, so it is stable then"
