@@ -34,10 +34,9 @@ set_timing_derate -late -net_delay 1.05
 source constraints/board.sdc
 
 # RECEIVE LINE
-source /opt/signoff/sdc.tcl
-set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 11.0 [get_ports {rx_data[*]}]
-set_input_delay {*}$rx_outside -min 2.0 [get_ports {rx_data[*]}]
+# Every port is a pad, so its budget counts from the edge at the clock's own pad, as the board sees it.
+set_input_delay -clock rx_clk -max 11.0 [get_ports {rx_data[*]}]
+set_input_delay -clock rx_clk -min 2.0 [get_ports {rx_data[*]}]
 
 # TRANSMIT LINE
 set_output_delay -clock tx_clk -max 12.0 [get_ports {tx_data[*]}]
@@ -51,15 +50,13 @@ set_multicycle_path -setup -start 2 -from [get_clocks clk] -to [get_clocks tx_cl
 set_multicycle_path -hold -start 2 -from [get_clocks clk] -to [get_clocks tx_clk]
 
 # HOST
-set spi_outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_outside -max 40.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_outside -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 40.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-set clk_outside [at_mean_arrival clk]
-set_output_delay {*}$clk_outside -max 4.0 [get_ports irq]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports irq]
+set_output_delay -clock clk -max 2.0 [get_ports irq]
+set_output_delay -clock clk -min 0.0 [get_ports irq]
 
 # RESET
 # rst_n is asynchronous. Its release reaches the clk and rx_clk domains only through the reset synchronizers,

@@ -29,11 +29,9 @@ source constraints/board.sdc
 
 # TESTER
 # The tester drives and strobes every signal pad on the scan clock, with a fifth of the period each way.
-source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
 set tester_inputs [get_ports {rst_n rx_data[*] spi_cs_n spi_mosi}]
 set tester_outputs [get_ports {irq tx_clk tx_data[*] spi_miso}]
-set_input_delay {*}$clk_outside -max 10.0 $tester_inputs
-set_input_delay {*}$clk_outside -min 0.0 $tester_inputs
-set_output_delay {*}$clk_outside -max 10.0 $tester_outputs
-set_output_delay {*}$clk_outside -min 0.0 $tester_outputs
+set_input_delay -clock clk -max 10.0 $tester_inputs
+set_input_delay -clock clk -min 0.0 $tester_inputs
+set_output_delay -clock clk -max 10.0 $tester_outputs
+set_output_delay -clock clk -min 0.0 $tester_outputs

@@ -482,12 +482,13 @@ port has an input or output delay and a load.
      - requirements
    * - ``spi_miso``
      - ``spi_sclk``
-     - output 0 to 40 ns, 5 pF
-     - requirements for the delay. The load is one host input and 5 cm of board trace.
+     - output 0 to 40 ns, 2 pF
+     - requirements for the delay. The load is one host input on a short trace.
    * - ``irq``
      - ``clk``
-     - output 0 to 4 ns, 5 pF
-     - a level that the host reads without a clock. Half the period leaves the pad and board their time.
+     - output 0 to 2 ns, 2 pF
+     - a level that the host reads through its own synchronizer. The board needs little of the period, and
+       the load is one host input on a short trace.
    * - ``rst_n``
      - asynchronous
      - at most 8 ns to the first reset synchronizer stages

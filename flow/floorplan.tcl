@@ -53,8 +53,35 @@ foreach side {west east north south} {
   lappend pad_cells {*}$pads($side)
 }
 place_bondpad -bond bondpad_70x70 -offset $bondpad_offset $pad_cells
-place_io_terminals */pad
 remove_io_rows
+
+# PORT PINS
+# The bond pads carry every metal from Metal2 to TopMetal2. A signal port keeps one pin, on Metal5 over its
+# bond pad, since signals stay on Metal1 to Metal5. Supply ports keep their pins on TopMetal2.
+set port_layer [[$block getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set largest {}
+  set largest_area 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      if {$area > $largest_area} {
+        set largest_area $area
+        set largest [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {$largest eq {}} {
+    error "port [$bterm getName] has no pin over a bond pad"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer {*}$largest
+  $bpin setPlacementStatus FIRM
+}
 
 # SRAMS
 set core [$block getCoreArea]
@@ -85,20 +112,21 @@ foreach entry $macro_plan {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 
-  # The second column starts where the first one's SRAMs end, and the east column ends at the core edge.
+  # The second column starts a gap after the first one's SRAMs, and the east column ends at the core edge.
   switch $column {
     first { set x $core_left }
-    second { set x [expr {$core_left + $width}] }
+    second { set x [expr {$core_left + $width + $macro_gap_x}] }
     east { set x [expr {$core_right - $width}] }
   }
 
-  # A middle stack of two SRAMs is centred on the core and starts on a row boundary.
-  set stack_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - 2 * $height) / 2 / $row_height)}]
+  # A middle stack of two SRAMs and the gap between them is centred on the core and starts on a row boundary.
+  set stack_height [expr {2 * $height + $macro_gap_y}]
+  set stack_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $stack_height) / 2 / $row_height)}]
   switch $row {
     north { set y [expr {$core_top - $height}] }
     south { set y $core_bottom }
     middle_lower { set y $stack_bottom }
-    middle_upper { set y [expr {$stack_bottom + $height}] }
+    middle_upper { set y [expr {$stack_bottom + $height + $macro_gap_y}] }
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

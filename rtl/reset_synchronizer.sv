@@ -19,7 +19,13 @@ module reset_synchronizer (
     end
   end
 
-  // In test mode the pad reset drives the flops directly so that scan controls every reset.
-  assign reset_n_out = test_mode ? reset_n_in : stage_last;
+  // In test mode the pad reset drives the flops directly so that scan controls every reset. The bypass is
+  // one kit multiplexer, so that synthesis adds no side path from the pad reset around it.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage_last),
+    .A1(reset_n_in),
+    .S (test_mode),
+    .X (reset_n_out)
+  );
 
 endmodule

@@ -75,12 +75,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = ["u_pad_tx_clk/pad", "u_pad_tx_data_*/pad"]
 reason = "The transmit pads drive the board's 10 pF line. That is above the pads' own Liberty limit of 2.6 pF at the slow corner but well inside their delay tables, which reach 30 pF."
 
-# irq is a level that the host samples through its own synchronizer. The budget keeps the pad path within
-# half a core cycle, and 2 pF is a short trace to the host's input, below the 16 mA pad's limit.
+# irq is a level that the host samples through its own synchronizer. The budget leaves the board 2 ns of the
+# core cycle, and 2 pF is a short trace to the host's input, below the 16 mA pad's limit.
 [[timing.port]]
 name = "irq"
 modes = ["func", "bist"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["irq", "spi_miso"]
