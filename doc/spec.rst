@@ -493,10 +493,11 @@ port has an input or output delay and a load.
      - asynchronous
      - at most 8 ns to the first reset synchronizer stages
      - released through synchronizers. The bound keeps the assertion within one cycle in every domain.
-   * - ``rx_data`` in shift mode
+   * - ``rx_data``, ``rst_n``, ``spi_cs_n``, ``spi_mosi`` in shift mode
      - ``clk`` (50 ns)
-     - input 2 to 10 ns
-     - scan inputs from the tester, a fifth of the scan period each way
+     - input 5 to 10 ns
+     - tester inputs, changed from 5 ns after the scan clock edge, which covers the clock tree's insertion
+       delay, and settled a fifth of the scan period after it
    * - ``tx_data`` in shift mode
      - ``clk`` (50 ns)
      - output 0 to 10 ns, 10 pF

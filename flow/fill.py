@@ -39,9 +39,9 @@ TOP_METALS = [
 # Activ, GatPoly, contacts and wells.
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
-FRONT_TILE = (5.0, 7.6)
+FRONT_TILE = (5.0, 8.2)
 ACTIV_BOX = (0.0, 0.0, 3.4, 3.4)
-GATPOLY_BOX = (0.0, 4.5, 4.0, 6.5)
+GATPOLY_BOX = (0.0, 4.5, 4.0, 7.1)
 CELL_MARGIN = 2.0
 
 layout = db.Layout()

@@ -87,11 +87,12 @@ name = ["irq", "spi_miso"]
 load_ff = 2000
 
 # In shift mode every signal pad is on the tester, which drives and strobes on the 50 ns scan clock and
-# takes a fifth of the period each way. rx_data carries the scan inputs and tx_data the scan outputs.
+# takes a fifth of the period each way. Its inputs change from 5 ns after the clock edge at the pad, which
+# covers the insertion delay of the clock tree. rx_data carries the scan inputs and tx_data the scan outputs.
 [[timing.port]]
 name = ["rst_n", "rx_data*", "spi_cs_n", "spi_mosi"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["irq", "tx_clk", "tx_data*", "spi_miso"]
