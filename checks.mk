@@ -100,8 +100,10 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The whole chip from a clean checkout to GDS, then the sign-off run and the project's own checks.
+# The whole chip from a clean checkout to GDS, then the sign-off run and the project's own checks. The own
+# checks run even when the sign-off run fails, and the target fails if either did.
 .PHONY: signoff
 signoff: gds handoff
-	-signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan || status=1; \
+	exit $$status

@@ -49,7 +49,8 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - Six channels stay unless the count at six is more than one channel from 32,000 and another count lies
        nearer.
-     - first synthesis, recorded in ``runs/`` with the counts by unit and the choice
+     - first synthesis, recorded in ``runs/2026-12-20_first_synthesis.rst`` with the counts by unit and the
+       choice
    * - R6
      - Three 512-word SRAMs side by side with two channels are 1410 um, wider than the 1407 um core.
      - serious
@@ -79,7 +80,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - An ``rx_clk`` activity monitor (LOS), a time-based LOF timer, and a channel hold on LOS, OOF, LOF,
        AIS or LOP.
-     - ``test=los``
+     - ``test=align``, which stops ``rx_clk`` in mid-traffic, and ``test=resets`` for the receive soft reset
    * - R11
      - About 720k cycles of simulation had no budget against the 40-second limit.
      - serious
@@ -112,14 +113,14 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - The NCO and the nominal phase step once per received word, and a sample is taken every eight words,
        so the channel works in line time.
-     - ``test=offset``
+     - ``test=jitter``, on a line 0.9 ppm off ``clk / 3``
    * - S2
      - After a 1 ms loss, the held NCO had advanced 44,736 UI past the still gapped phase, so the loop
        restarted with a huge error and the peaks recorded the transient.
      - serious
      - When a hold ends, the gapped phase is preset to the NCO phase and the integrator kept. Peaks and
        capture stay paused for ``CH_SETTLE`` samples.
-     - ``test=los``
+     - ``test=align``, holds and their recovery
    * - S3
      - Offset and pattern requests on one path could come two frames apart, which is illegal, and the three
        units could each resolve them differently.

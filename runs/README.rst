@@ -28,3 +28,53 @@ record says sign-off. Area is standard cells, fill aside, with the SRAMs, over t
      - \-
      - 52,841 cells
      - ``2026-12-20_first_synthesis.rst``
+   * - first layout
+     - ``30766e7``
+     - GDS
+     - +0.42
+     - 0.00
+     - +0.07
+     - 18 edges, all with free tracks
+     - 0
+     - 53.1%
+     - ``2026-12-20_first_layout.rst``
+   * - resized core
+     - ``cd1e6ea``
+     - GDS
+     - +0.44
+     - 0.00
+     - +0.07
+     - 21 edges, all with free tracks
+     - 0
+     - 56.4%
+     - ``2026-12-20_first_layout.rst``
+   * - sign-off run A
+     - ``cd1e6ea``
+     - sign-off, stopped in drc
+     - met
+     - 0.00
+     - met
+     - \-
+     - see record
+     - 56.4%
+     - ``2026-12-20_first_signoff.rst``
+   * - sign-off run B (slack, sdc, routing, crossings, clocks)
+     - ``30143bf``
+     - sign-off groups
+     - met
+     - 0.00
+     - -1.51 in shift
+     - \-
+     - \-
+     - 56.3%
+     - ``2026-12-20_first_signoff.rst``
+   * - pad-edge budgets, tester delay
+     - ``be0975a``
+     - GDS
+     - +0.61
+     - 0.00
+     - +0.06
+     - 25 edges, all with free tracks
+     - 0
+     - 56.3%
+     - ``2026-12-20_first_layout.rst``
