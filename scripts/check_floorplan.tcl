@@ -92,7 +92,8 @@ foreach entry $macro_plan {
     if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top} {
       fail place "$name lies outside the core"
     }
-    set column_left [dict get [list first $core_left second [expr {$core_left + $width}] east [expr {$core_right - $width}]] $column]
+    set column_left [dict get [list first $core_left second [expr {$core_left + $width + $macro_gap_x}] \
+      east [expr {$core_right - $width}]] $column]
     if {abs($left - $column_left) > 0.01} {
       fail place "$name starts at x = $left um, its column at $column_left um"
     }
@@ -105,8 +106,8 @@ foreach column {first second east} {
   if {[info exists place(middle_upper,$column)] && [info exists place(middle_lower,$column)]} {
     set upper [$place(middle_upper,$column) getBBox]
     set lower [$place(middle_lower,$column) getBBox]
-    if {[$upper yMin] != [$lower yMax]} {
-      fail place "the SRAMs of the $column column's middle stack are not back to back"
+    if {abs([microns [expr {[$upper yMin] - [$lower yMax]}]] - $macro_gap_y) > 0.01} {
+      fail place "the SRAMs of the $column column's middle stack are not back to back, $macro_gap_y um apart"
     }
   }
 }
