@@ -82,3 +82,48 @@ Run B: slack, sdc, routing, crossings and clocks on the layout of commit ``30143
 With the budgets counted from the pad edge, a tester input that changes at the clock edge reaches the
 first flop of a chain before the clock does, by the clock tree's insertion delay. The tester now changes its
 inputs from 5 ns after the edge (``be0975a``), which the specification states.
+
+Run C: the whole sign-off run on the layout of commit ``be0975a``
+------------------------------------------------------------------
+
+The flow rebuilt the chip from synthesis to GDS in 10 minutes (56.3% routed, no router violations), and the
+whole sign-off run was made on it, with ``--record``.
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, bench, structure, grid, antenna, crossings, macros, equiv,
+         coverage, parasitics, electrical, slack (63 of 63), corners, exceptions, constrained, clocks, sdc,
+         gatesim, power, ir, routing, rtl, lvs
+   FAIL  mutants    all: 73.333 % (at least 85), 22 of 30 caught
+                    control: 60 % (at least 70), 12 of 20 caught
+
+The three fixes of run A and B hold: crossings, sdc and routing pass. Power under the virus is 60.3 mW at the
+slow corner, the static drop is 2.13 mV (0.20%) on VDD and 1.83 mV (0.17%) on VSS, and the worst clock tree
+cell sees 3.9 mV (``make clock_ir``). The gaps that the floorplan now leaves between SRAMs that stood edge to
+edge remove the M1.b and M2.b markers that the abutted SRAMs caused in run A. The mutant survivors are those
+of run A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A (``cd1e6ea``)
+     - run C (``be0975a``)
+   * - crossings
+     - fail, 10,278 flops
+     - pass
+   * - sdc
+     - fail, budgets 1.08 to 1.66 ns late
+     - pass
+   * - routing
+     - fail, two pins a port, 43 nets above Metal5
+     - pass
+   * - virus power
+     - 59.8 mW
+     - 60.3 mW
+   * - worst static drop, VDD
+     - 2.22 mV
+     - 2.13 mV
+   * - worst clock tree cell drop
+     - 4.2 mV
+     - 3.9 mV
