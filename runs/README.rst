@@ -78,3 +78,13 @@ record says sign-off. Area is standard cells, fill aside, with the SRAMs, over t
      - 0
      - 56.3%
      - ``2026-12-20_first_layout.rst``
+   * - sign-off run C
+     - ``be0975a``
+     - whole sign-off run
+     - met
+     - 0.00
+     - met
+     - \-
+     - see record
+     - 56.3%
+     - ``2026-12-20_first_signoff.rst``
