@@ -85,13 +85,14 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use the plain input pad, 
      - in
      - 1
      - static
-     - scan shift enable. Must be low outside shift mode.
+     - scan shift enable. Has no effect while ``test_mode`` is low, and must be low outside shift mode.
    * - ``test_mode``
      - in
      - 1
      - static
      - test mode. Puts the ``rx_clk`` and ``spi_sclk`` domains on ``clk`` and lets ``rst_n`` drive all
-       resets. Must be low in functional use.
+       resets. With ``scan_en`` low, ``tx_data`` still carries the transmit line. Must be low in functional
+       use.
 
 Modes
 -----
