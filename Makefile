@@ -111,6 +111,11 @@ route: detail_route
 check_floorplan: $(RESULTS_DIR)/detail_place.odb
 	CHECK_DEF=$(RESULTS_DIR)/detail_place.def $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
+# The same rules on the routed chip, with the utilization of the final layout.
+.PHONY: check_routed
+check_routed: $(RESULTS_DIR)/final.def
+	CHECK_ROUTED=1 CHECK_DEF=$< $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_routed.log
+
 # The rules must reject a layout with an SRAM turned by 90 degrees.
 check_floorplan_fails:
 	@mkdir -p $(LOG_DIR)

@@ -75,9 +75,9 @@ clock_ir_fails:
 
 # FUNCTION
 # The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
-# empties its folder first.
+# empties its folder first. Coverage joins them from the RTL freeze on.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: function
 function:
@@ -105,5 +105,5 @@ ci:
 .PHONY: signoff
 signoff: gds handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan || status=1; \
+	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan check_routed || status=1; \
 	exit $$status

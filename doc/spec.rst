@@ -522,6 +522,12 @@ SRAMs take 0.58 mm2 (six of 416.64 x 191.34 um and two of 416.64 x 118.78 um). A
 rows of 3.78 um). Each side adds 359.52 um in x and 362.88 um in y for the power ring, the 180 um pad cells,
 the 70 um bond pads and the seal ring, so the die is 2243.52 x 2759.40 um, or 6.19 mm2.
 
+The RTL was frozen on the RTL of commit ``30143bf``, and the outline above is fixed with it. On the routed
+layout of that RTL (sign-off run C, commit ``be0975a``) the standard cells take 1,162,341 um2 in 63,184
+instances, taps, clock tree and repair buffers included, and the SRAMs 577,296 um2. That is 56.1% of the
+core's 3,100,232 um2. An RTL change from now on needs a reason from a report, a review or a failing test, and
+is recorded in ``runs/``.
+
 Arrangement
 ~~~~~~~~~~~
 

@@ -89,6 +89,7 @@ set place_density 0.62
 # Utilization of cells and SRAMs over the core once placed, scan flops included. The clock tree and the
 # timing repairs add about two points on the way to the 56% of the routed chip.
 set placed_utilization {52.0 56.0}
+set routed_utilization {55.0 57.0}
 
 # SCAN
 set scan_chains 16

@@ -33,8 +33,9 @@ proc output_net {inst} {
   return NULL
 }
 
+# Hold repair puts delay cells on shift paths, which count as repeaters too.
 proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName]
 }
 
 lassign $core_area core_left core_bottom core_right core_top
@@ -197,7 +198,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / (($core_right - $core_left) * ($core_top - $core_bottom))}]
-lassign $placed_utilization least most
+if {[info exists ::env(CHECK_ROUTED)]} {
+  lassign $routed_utilization least most
+} else {
+  lassign $placed_utilization least most
+}
 puts [format "Utilization %.1f%%" $utilization]
 if {$utilization < $least || $utilization > $most} {
   fail utilization [format "%.1f%% lies outside %.0f%% to %.0f%%" $utilization $least $most]
