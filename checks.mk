@@ -101,9 +101,10 @@ ci:
 
 # SIGN-OFF
 # The whole chip from a clean checkout to GDS, then the sign-off run and the project's own checks. The own
-# checks run even when the sign-off run fails, and the target fails if either did.
+# checks run even when the sign-off run fails, and the target fails if either did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 .PHONY: signoff
 signoff: gds handoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan check_routed || status=1; \
 	exit $$status
