@@ -73,6 +73,13 @@ clock_ir_fails:
 	grep "FAIL clkbuf_1_0_0_clk .* 14.2 mV" $(LOG_DIR)/clock_ir_fails.log
 	! grep u_data_buffer $(LOG_DIR)/clock_ir_fails.log
 
+# FAULTY MEMORY
+# March C- with one stuck bit in a capture and in a pattern memory, which BIST_STATUS must name.
+.PHONY: bist_fault
+bist_fault:
+	@mkdir -p $(LOG_DIR)
+	BUILD=$(RESULTS_DIR)/bist_fault tests/bist_fault/run.sh 2>&1 | tee $(LOG_DIR)/bist_fault.log
+
 # FUNCTION
 # The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
 # empties its folder first. Coverage joins them from the RTL freeze on.
@@ -86,7 +93,7 @@ function:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := function global_place equiv equiv_fails early detail_place check_floorplan check_floorplan_fails \
-  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails
+  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails bist_fault
 
 .PHONY: ci
 ci:
