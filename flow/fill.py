@@ -10,6 +10,10 @@ import klayout.db as db
 # and Metal5, already dense with the SRAM straps, keeps its large squares 1.2 um apart to stay below the
 # density limit. The pads are filled like the core, as the kit's own fill does, and the SRAMs get none on
 # the metals they use.
+# The fill raster is placed to fit each region best, which can put it off the kit's 5 nm manufacturing grid.
+# Every fill is moved onto that grid at the end, and the spacings below carry one grid step more, so that
+# the move cannot bring a fill too close to a wire or to another fill.
+GRID = 0.005
 EDGE_SEAL = (39, 0)
 SEAL_MARGIN = 2.0
 METAL_SPACE = 0.42
@@ -113,7 +117,7 @@ report("Activ and GatPoly", area, left, started)
 for name, drawn, fill, direction, large_space, space in METALS:
     started = time.time()
     metal = db.Region(top.begin_shapes_rec(layout.layer(*drawn)))
-    area = inside - no_fill - metal.sized(microns(METAL_SPACE))
+    area = inside - no_fill - metal.sized(microns(METAL_SPACE + GRID))
     if name in SRAM_METALS:
         area -= srams
     passes = [(LARGE, LARGE, large_space)]
@@ -123,20 +127,38 @@ for name, drawn, fill, direction, large_space, space in METALS:
     left = area
     for width, height, gap in passes:
         cell = fill_cell(f"eisack_fill_{name}_{width:g}x{height:g}", fill, [(0, 0, width, height)])
-        footprint = db.DBox(0, 0, width + gap, height + gap).to_itype(dbu)
+        footprint = db.DBox(0, 0, width + gap + GRID, height + gap + GRID).to_itype(dbu)
         rest = db.Region()
-        top.fill_region(left, cell.cell_index(), footprint, None, rest, db.Vector(microns(gap), microns(gap)), None)
+        margin = microns(gap + GRID)
+        top.fill_region(left, cell.cell_index(), footprint, None, rest, db.Vector(margin, margin), None)
         left = rest
     report(name, area, left, started)
 
 for name, drawn, fill, width, height, space in TOP_METALS:
     started = time.time()
     metal = db.Region(top.begin_shapes_rec(layout.layer(*drawn)))
-    area = inside - no_fill - metal.sized(microns(space))
+    area = inside - no_fill - metal.sized(microns(space + GRID))
     cell = fill_cell(f"eisack_fill_{name}", fill, [(0, 0, width, height)])
     left = db.Region()
-    top.fill_region(area, cell.cell_index(), db.DBox(0, 0, width + space, height + space).to_itype(dbu), None,
-                    left, db.Vector(), None)
+    footprint = db.DBox(0, 0, width + space + GRID, height + space + GRID).to_itype(dbu)
+    top.fill_region(area, cell.cell_index(), footprint, None, left, db.Vector(), None)
     report(name, area, left, started)
+
+# GRID
+# Array steps are multiples of the grid already, so moving each placement moves the whole array onto it.
+step = microns(GRID)
+moved = 0
+for inst in top.each_inst():
+    if not inst.cell.name.startswith("eisack_fill_"):
+        continue
+    trans = inst.trans
+    x = round(trans.disp.x / step) * step
+    y = round(trans.disp.y / step) * step
+    if (x, y) != (trans.disp.x, trans.disp.y):
+        inst.trans = db.Trans(trans.rot, trans.is_mirror(), x, y)
+        moved += 1
+    if inst.is_regular_array() and (inst.a.x % step or inst.a.y % step or inst.b.x % step or inst.b.y % step):
+        raise RuntimeError(f"fill array {inst.cell.name} steps off the grid")
+print(f"Fill placements moved onto the {GRID * 1000:g} nm grid: {moved}", flush=True)
 
 layout.write(output)
