@@ -25,8 +25,8 @@ reset_x_fails: $(RESULTS_DIR)/synth.v $(RESET_X_BENCH)
 	grep "RESET X FAIL" $(LOG_DIR)/reset_x_fails.log
 
 # SCAN SHIFT
-# The chains are traced in the netlist of the detailed placement, and every chain must deliver its pattern
-# after its own latency in shift mode.
+# The chains are traced in the netlist of the detailed placement, or in the final netlist at sign-off, and
+# every chain must deliver its pattern after its own latency in shift mode.
 SCAN_DIR = $(RESULTS_DIR)/scan
 SCAN_NETLIST = $(RESULTS_DIR)/netlist/detail_place.v
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
@@ -113,5 +113,7 @@ ci:
 .PHONY: signoff
 signoff: gds handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock_ir reset_x scan_shift check_floorplan check_routed || status=1; \
+	$(MAKE) --no-print-directory clock_ir reset_x check_floorplan check_routed || status=1; \
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS_DIR)/final.v SCAN_DIR=$(RESULTS_DIR)/scan_final \
+	  || status=1; \
 	exit $$status
