@@ -236,6 +236,8 @@ package eisack_model;
     // receiver state
     int state[PATHS];
     int accepted[PATHS];
+    bit confirmed[PATHS];        // the accepted pointer received as a normal pointer since it was taken
+    bit acquired[PATHS];         // confirmed since the path entered NORM
     int last_change_frame[PATHS];
     int ais_run[PATHS];
     int invalid_run[PATHS];
@@ -309,6 +311,8 @@ package eisack_model;
       last_action_frame[p] = -100;
       state[p] = STATE_NORM;
       accepted[p] = 0;
+      confirmed[p] = 0;
+      acquired[p] = 0;
       last_change_frame[p] = -100;
       ais_run[p] = 0;
       invalid_run[p] = 0;
@@ -378,8 +382,8 @@ package eisack_model;
     function bit tributary_of_path_held(int t);
       int g = t / 3;
       if (global_hold) return 1;
-      if (state[4 + t] != STATE_NORM) return 1;
-      if (!sonet[g] && state[g] != STATE_NORM) return 1;
+      if (state[4 + t] != STATE_NORM || !acquired[4 + t]) return 1;
+      if (!sonet[g] && (state[g] != STATE_NORM || !acquired[g])) return 1;
       return 0;
     endfunction
 
@@ -589,6 +593,8 @@ package eisack_model;
     function void enter_state(int p, int s);
       if (state[p] == s) return;
       state[p] = s;
+      confirmed[p] = 0;
+      acquired[p] = 0;
       ais_run[p] = 0;
       invalid_run[p] = 0;
       new_run[p] = 0;
@@ -604,6 +610,7 @@ package eisack_model;
 
     function void take_value(int p, int value);
       accepted[p] = value;
+      confirmed[p] = 0;
       last_change_frame[p] = path_frame[p];
       act[p] = ACT_NEW;
       act_value[p] = value;
@@ -616,9 +623,11 @@ package eisack_model;
       bit valid;
       act[p] = ACT_NONE;
       if (p < 4 && sonet_group) return;
-      if (p >= 4 && !sonet_group && state[path_group(p)] != STATE_NORM) return;
+      if (p >= 4 && !sonet_group && (state[path_group(p)] != STATE_NORM || !acquired[path_group(p)])) return;
       changed = 1;
       cls = classify(p, w);
+      // Until the accepted pointer is confirmed, an inverted-bit word is a new value.
+      if (!confirmed[p] && (cls == CLASS_INC || cls == CLASS_DEC)) cls = CLASS_NEW_VALUE;
       valid = matches4(w[15:12], 4'b0110) >= 3 && int'(w[9:0]) <= maximum && w != 16'hFFFF;
       case (state[p])
         STATE_NORM: begin
@@ -626,8 +635,13 @@ package eisack_model;
           if (cls != CLASS_NEW_VALUE) new_run[p] = 0;
           if (cls != CLASS_NEW_VALUE && cls != CLASS_INVALID) invalid_run[p] = 0;
           case (cls)
+            CLASS_NORMAL: begin
+              confirmed[p] = 1;
+              acquired[p] = 1;
+            end
             CLASS_INC, CLASS_DEC: begin
               if (path_frame[p] - last_change_frame[p] >= 3) begin
+                confirmed[p] = 0;
                 act[p] = cls == CLASS_INC ? ACT_INC : ACT_DEC;
                 accepted[p] = cls == CLASS_INC ? (accepted[p] == maximum ? 0 : accepted[p] + 1)
                                                : (accepted[p] == 0 ? maximum : accepted[p] - 1);
@@ -668,6 +682,7 @@ package eisack_model;
           if (cls == CLASS_NDF) begin
             enter_state(p, STATE_NORM);
             take_value(p, w[9:0]);
+            count_ndf[p] = count_ndf[p] == 255 ? 255 : count_ndf[p] + 1;
             log_event(p, 21, accepted[p]);
           end else if (valid) begin
             ais_run[p] = 0;

@@ -25,6 +25,17 @@ module eisack_spi_host (
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // SLOW CLOCK IN A FRAME
+  // With stretch set, the bench slows clk inside a frame away from its access, which saves simulated cycles.
+  // clk is back at its full rate by the request edge and stays there for 60 cycles after it, so every access
+  // completes as it would at the full rate.
+  bit stretch = 0;
+  bit slow = 0;
+  bit access_near = 0;
+  longint fast_until = 0;
+
+  always @(posedge clk) slow <= stretch && !spi_cs_n && !access_near && cycle >= fast_until;
+
   // Miso is low whenever no read data is shifted.
   int deselected = 0;
   bit check_idle = 0;
@@ -48,11 +59,16 @@ module eisack_spi_host (
     if (lead_ns > 0.0) #(lead_ns);
     spi_cs_n = 0;
     for (int i = 0; i < edges; i++) begin
+      if ((read_frame && i == 20) || (!read_frame && i == 52)) access_near = 1;
       spi_mosi = sent[63 - i];
       #(HALF_PERIOD);
       spi_sclk = 1;
       if (i == 0) first_edge_cycle = cycle;
-      if ((read_frame && i == 23) || (!read_frame && i == 55)) issue_cycle = cycle;
+      if ((read_frame && i == 23) || (!read_frame && i == 55)) begin
+        issue_cycle = cycle;
+        fast_until = cycle + 60;
+        access_near = 0;
+      end
       if (i >= 32 && read_frame) begin
         if (i < 64) received = {received[30:0], spi_miso};
       end else if (spi_miso !== 1'b0) miso_errors++;
@@ -62,6 +78,7 @@ module eisack_spi_host (
     #(HALF_PERIOD / 2);
     spi_cs_n = 1;
     spi_mosi = 0;
+    access_near = 0;
     #(2 * HALF_PERIOD);
   endtask
 

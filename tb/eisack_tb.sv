@@ -120,23 +120,37 @@ module eisack_tb;
   endfunction
 
   // CLOCKS
+  localparam real SLOW_HALF = 100.0;    // clk inside an SPI frame away from its access
   real clock_half;
-  real base_period_ns;
+  real half_now;                        // the clk half period that has just begun
+  longint halves = 0;                   // clk edges so far
+  bit clock_run = 1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     // The half period is kept to whole picoseconds, as the simulator will, so that waits in time stay exact.
     clock_half = real'(longint'(period_ns * 500.0)) / 1000.0;
     period_ns = 2.0 * clock_half;
-    base_period_ns = period_ns;
-    forever #(clock_half) clk = ~clk;
+    half_now = clock_half;
+    forever begin
+      #(half_now);
+      half_now = spi.slow ? SLOW_HALF : clock_half;
+      if (clock_run || clk) begin
+        halves++;
+        clk = ~clk;
+      end
+    end
   end
 
-  // A new clk period from the next rising edge on.
-  task automatic set_clock_period(real period);
-    @(posedge clk);
-    clock_half = real'(longint'(period * 500.0)) / 1000.0;
-    period_ns = 2.0 * clock_half;
+  // The test pins change only while clk stands low.
+  task automatic set_test_pins(bit mode, bit enable);
+    clock_run = 0;
+    wait (!clk);
+    #(2.0 * period_ns);
+    test_mode = mode;
+    scan_en = enable;
+    #(2.0 * period_ns);
+    clock_run = 1;
   endtask
 
   // WATCHDOG
@@ -269,14 +283,17 @@ module eisack_tb;
     end
   end
 
-  // Off frequency, the own line runs on its own time.
+  // Off frequency, the own line keeps its edges 3 (1 + rx_ppm) clk half periods apart, placed within the half
+  // period that holds them, so that it stays in step with clk where clk runs slow in an SPI frame.
   initial begin
-    real edge_time;
+    real edge_at;
     wait (rx_ppm != 0.0);
-    edge_time = $realtime + rx_phase_ns;
+    @(clk);
+    edge_at = real'(halves) + rx_phase_ns / clock_half;
     forever begin
-      edge_time = edge_time + 1.5 * period_ns * (1.0 + rx_ppm * 1.0e-6);
-      #(edge_time - $realtime);
+      edge_at = edge_at + 3.0 * (1.0 + rx_ppm * 1.0e-6);
+      while (edge_at >= real'(halves) + 1.0) @(clk);
+      if (edge_at > real'(halves)) #((edge_at - real'(halves)) * half_now);
       if (source_mode == SOURCE_OWN && rx_clock_run) begin
         rx_clk_own = ~rx_clk_own;
         if (!rx_clk_own) next_own_word();
@@ -311,6 +328,9 @@ module eisack_tb;
   bit [15:0] impair_word[PATHS];
   bit impair_on[PATHS];
   longint tx_frame_starts[$];
+  bit tx_framing_only = 0;
+  int tx_framing_index = 0;
+  int tx_framing_words = 0;
 
   function automatic void tx_resync(longint c);
     tx_check.reset_all();
@@ -324,6 +344,7 @@ module eisack_tb;
   always @(posedge clk) begin
     bit [15:0] word;
     bit [15:0] received;
+    bit [15:0] framing;
     bit [31:0] pair;
     bit sync_word;
     if (tx_clk === 1'b1) begin
@@ -358,6 +379,15 @@ module eisack_tb;
             rx_model.column = 24;
           end
         end
+      end else if (tx_framing_only) begin
+        if (tx_framing_index < 18) begin
+          framing = tx_framing_index < 6 ? 16'hF6F6 : (tx_framing_index < 12 ? 16'h2828 : 16'h0101);
+          tx_framing_words++;
+          if (word != framing)
+            fail($sformatf("word %0d of the frame is %04x with scan_en high, expected %04x", tx_framing_index, word,
+                           framing));
+        end
+        tx_framing_index = tx_framing_index == FRAME_WORDS - 1 ? 0 : tx_framing_index + 1;
       end else if (!tx_expect_restart || tx_zero_words == 0 || word != 0) begin
         if (tx_check.row == 0 && tx_check.column == 0) begin
           tx_frame_starts.push_back(cycle);
@@ -561,6 +591,7 @@ module eisack_tb;
     rst_n = 0;
     wait_cycles(low_cycles);
     tx_synced = 0;
+    tx_framing_only = 0;
     tx_check.sonet = 0;
     tx_check.sonet_next = 0;
     tx_check.e3 = 0;
@@ -626,6 +657,7 @@ module eisack_tb;
   int los_tributaries[2] = '{0, 9};
   bit [3:0] los_sonet = 4'b1000;
   bit [11:0] los_e3 = 12'h200;
+  localparam int LOS_SETTLE = 128;
   localparam longint WRITE_DELAY = 30;   // cycles from a write's last SPI edge to its effect, for the models
 
   // The bench's own line, with every pointer at 0 so that the receiver takes it without acquisition.
@@ -780,9 +812,12 @@ module eisack_tb;
   // A write whose last SPI edge falls in a given clk cycle.
   task automatic write_at(longint issue, bit [15:0] address, bit [31:0] data);
     longint lead_cycles = longint'($floor((0.3 * period_ns + 5550.0) / period_ns));
+    bit stretch = spi.stretch;
+    spi.stretch = 0;
     wait_until(issue - lead_cycles - 1);
     #(0.3 * period_ns);
     spi.write(address, data);
+    spi.stretch = stretch;
     if (spi.issue_cycle != issue) note($sformatf("write landed in cycle %0d for %0d", spi.issue_cycle, issue));
   endtask
 
@@ -795,10 +830,13 @@ module eisack_tb;
     longint whole = longint'($floor(offset));
     real part = offset - real'(whole);
     longint lead_cycles = longint'($floor((0.3 * period_ns + 2350.0) / period_ns));
+    bit stretch = spi.stretch;
+    spi.stretch = 0;
     wait_until(issue + whole - lead_cycles - 1);
     #((0.3 + part) * period_ns);
     if ($test$plusargs("debug")) note($sformatf("read_at %0d lead %0d", issue, lead_cycles));
     spi.read(address, data);
+    spi.stretch = stretch;
     if ($test$plusargs("debug")) note($sformatf("read_at issued %0d", spi.issue_cycle));
   endtask
 
@@ -820,6 +858,7 @@ module eisack_tb;
     source_mode = SOURCE_LOOP;
     bit_offset = 9;
     predict_on = 1;
+    spi.stretch = 1;
     chip_reset(16);
     read_chip_id();
 
@@ -853,6 +892,8 @@ module eisack_tb;
       end
     end while (!all_capturing && cycle < 150_000);
     if (!all_capturing) fail("not every channel is capturing");
+    spi.stretch = 0;
+    @(posedge clk);
     capture_all = $realtime;
     $display("FIGURE capture_all_ns %0d", longint'(capture_all));
 
@@ -865,6 +906,12 @@ module eisack_tb;
     reg_read(RX_FRAMES, data);
     c1 = spi.issue_cycle;
     f1 = data;
+    // The event and path checks run at the end of the window, ahead of its closing read.
+    wait_until(c1 + 4 * FRAME_CYCLES - 18000);
+    for (int p = 0; p < PATHS; p++) if (event_paths[p]) check_tx_events(p);
+    check_events_since_baseline();
+    for (int p = 0; p < PATHS; p++) if (event_paths[p]) check_path(p, 0);
+    check_dropped();
     read_at(c1 + 4 * FRAME_CYCLES, RX_FRAMES, data);
     c2 = spi.issue_cycle;
     if (c2 - c1 != 4 * FRAME_CYCLES) fail($sformatf("throughput window of %0d cycles", c2 - c1));
@@ -901,10 +948,6 @@ module eisack_tb;
     reg_check(RX_STICKY, 0, 32'h7, "RX_STICKY in the window");
     reg_check(PATH_ALARM, 0, 32'hFFFF, "PATH_ALARM in the window");
     reg_check(RX_STATUS, 32'h90000, 32'hF0007, "RX_STATUS");
-    for (int p = 0; p < PATHS; p++) if (event_paths[p]) check_tx_events(p);
-    check_events_since_baseline();
-    for (int p = 0; p < PATHS; p++) if (event_paths[p]) check_path(p, 0);
-    check_dropped();
     if (predicted_actions == 0) fail("no pointer action was sent");
     note($sformatf("decisions compared %0d, actions %0d, uncertain %0d, on the other NDF reading %0d", predictions,
                    predicted_actions, predictions_uncertain, predictor.other_reading_used));
@@ -948,6 +991,7 @@ module eisack_tb;
 
     watchdog_cycles = 130_000;
     own_line_run = 0;
+    spi.stretch = 1;
     chip_reset(16);
     read_chip_id();
     memories = 2 + num_channels;
@@ -1022,13 +1066,13 @@ module eisack_tb;
   task automatic run_resets();
     bit [31:0] data;
     bit [31:0] saved;
-    bit [31:0] unused;
     longint release_cycle;
     longint tx_release;
     int address;
 
     watchdog_cycles = 260_000;
     start_own_line(4'b1100, 12'h0F0);
+    spi.stretch = 1;
     chip_reset(16);
     read_chip_id();
     set_structure(4'b1100, 12'h0F0);
@@ -1039,7 +1083,7 @@ module eisack_tb;
     channel_write(0, CH_CONTROL, channel_control(1, 1, 3, 0, 0));
     channel_write(1, CH_SETTLE, 4);
     channel_write(1, CH_CONTROL, channel_control(1, 8, 0, 0, 0));
-    wait_tx_position(1000);
+    if (cycle - (next_tx_frame_start() - FRAME_CYCLES) > 4000) wait_tx_position(1000);
     predict_on = 1;
 
     // TRANSMIT
@@ -1083,10 +1127,11 @@ module eisack_tb;
     else note($sformatf("first frame %0d cycles after the release", tx_restart_cycle - tx_release));
 
     // RECEIVE
-    wait_rx_position(3000);
+    // The line comes back at another bit offset while the receiver is in reset.
     reg_write(SOFT_RESET, 32'h1);
     rx_model.reset_receiver();
     rx_model.global_hold = 1;
+    bit_offset = 0;
     reg_check(RX_STATUS, 32'h2, 32'hF0007, "RX_STATUS in the receive reset");
     reg_check(RX_FRAMES, 0, '1, "RX_FRAMES in the receive reset");
     reg_check(PATH_STATUS + 16'd4, 0, '1, "PATH_STATUS in the receive reset");
@@ -1135,7 +1180,7 @@ module eisack_tb;
     address = (data[24:16] + 500) % 512;
     reg_read(capture_address(0, address), saved);
     channel_write(0, CH_PEAK_CLEAR, 0);
-    wait_cycles(FRAME_CYCLES / 4);
+    wait_cycles(1500);
     reg_write(SOFT_RESET, 32'h100);
     reg_check(channel_register(0, CH_STATUS), 0, '1, "CH_STATUS in the channel reset");
     reg_check(channel_register(0, WIDE_MAX), 32'h8000_0000, '1, "WIDE_MAX in the channel reset");
@@ -1150,10 +1195,74 @@ module eisack_tb;
     reg_write(SOFT_RESET, 32'h0);
     channel_read(0, CH_STATUS, data);
     if (data[24:16] > 40) fail($sformatf("channel 0 write address %0d right after its reset", data[24:16]));
-    wait_cycles(3000);
+    wait_cycles(1500);
     channel_read(0, CH_STATUS, data);
     if (data[2:0] != 3'b100 || data[24:16] == 0)
       fail($sformatf("channel 0 not capturing after its reset, CH_STATUS %08x", data));
+
+    // TEST PINS
+    // With test_mode high and scan_en low the line is checked word by word as in functional use. With scan_en
+    // high and test_mode low only the frame alignment words are compared, since scan_en must be low outside
+    // shift mode and the interface gives no other content for it. The chip reset below starts the line again.
+    predict_on = 0;
+    wait_tx_position(FRAME_CYCLES - 1800);
+    set_test_pins(1, 0);
+    wait_cycles(1200);
+    set_test_pins(0, 0);
+    tx_framing_index = (tx_check.row * ROW_BYTES + tx_check.column) / 2;
+    tx_framing_words = 0;
+    tx_framing_only = 1;
+    set_test_pins(0, 1);
+    wait_cycles(900);
+    set_test_pins(0, 0);
+    if (tx_framing_words != 18) fail($sformatf("%0d frame alignment words seen with scan_en high", tx_framing_words));
+
+    // CHIP
+    // A write frame runs through the reset and is ignored. The first frame after it starts 1 us after rst_n
+    // rises. The line comes back at another bit offset.
+    bit_offset = 1;
+    fork
+      begin
+        wait_cycles(20);
+        chip_reset(50);
+      end
+      begin
+        spi.write(SCRATCH, 32'h7777_7777);
+      end
+    join
+    read_chip_id();
+    reg_check(SCRATCH, 0, '1, "SCRATCH after the chip reset");
+    reg_check(RX_CONTROL, 32'h1801, '1, "RX_CONTROL after the chip reset");
+    reg_check(TX_STRUCTURE, 0, '1, "TX_STRUCTURE after the chip reset");
+    reg_check(TX_DROPPED, 0, '1, "TX_DROPPED after the chip reset");
+    wait_in_frame(3 * FRAME_CYCLES, "after the chip reset");
+    if (!tx_synced) fail("no transmit frame after the chip reset");
+  endtask
+
+  // SPI
+  // Reads at 10 MHz at every synchronizer phase, frames cut short or with other commands, and a pattern memory
+  // write while its engine runs. The bist_traffic run reads a capture memory against its writes.
+  task automatic run_spi();
+    bit [31:0] data;
+    bit [31:0] unused;
+
+    watchdog_cycles = 100_000;
+    source_mode = SOURCE_LOOP;
+    bit_offset = 12;
+    chip_reset(16);
+    read_chip_id();
+
+    // A write and the read right after it, at eight phases of spi_sclk against clk.
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] value = 32'h0100_0001 * (k + 1);
+      @(posedge clk);
+      #(period_ns * k / 8.0);
+      reg_write(SCRATCH, value);
+      @(posedge clk);
+      #(period_ns * k / 8.0 + 0.05);
+      reg_check(SCRATCH, value, '1, $sformatf("SCRATCH at phase %0d/8", k));
+    end
+    spi.stretch = 1;
 
     // SPI SELECT
     reg_write(SCRATCH, 32'h1234_5678);
@@ -1171,128 +1280,6 @@ module eisack_tb;
     spi.partial(8'h03, CHIP_ID, 0, 70, data);
     if (data[31:16] != 16'h5A01) fail($sformatf("read with extra bits returns %08x", data));
 
-    // CHIP
-    // A write frame runs through the reset and is ignored. The first frame after it starts 1 us after rst_n
-    // rises.
-    predict_on = 0;
-    fork
-      begin
-        wait_cycles(20);
-        chip_reset(50);
-      end
-      begin
-        spi.write(SCRATCH, 32'h7777_7777);
-      end
-    join
-    read_chip_id();
-    reg_check(SCRATCH, 0, '1, "SCRATCH after the chip reset");
-    reg_check(RX_CONTROL, 32'h1801, '1, "RX_CONTROL after the chip reset");
-    reg_check(TX_STRUCTURE, 0, '1, "TX_STRUCTURE after the chip reset");
-    reg_check(TX_DROPPED, 0, '1, "TX_DROPPED after the chip reset");
-    wait_cycles(FRAME_CYCLES);
-    if (!tx_synced) fail("no transmit frame after the chip reset");
-    wait_in_frame(2 * FRAME_CYCLES, "after the chip reset");
-  endtask
-
-  // One host read of a capture word against its write, at an offset in cycles from the sample grid. Kind 0
-  // is the word before the write, 1 the word after it, 2 anything else.
-  task automatic capture_trial(longint reference, int base_address, real offset, output int kind);
-    bit [31:0] data;
-    bit [31:0] old_value;
-    bit [31:0] new_value;
-    longint write_cycle;
-    int samples;
-    int target;
-    samples = int'((cycle + 1200 - reference) / 24) + 1;
-    write_cycle = reference + 24 * samples;
-    target = (base_address + samples) % 512;
-    read_at(write_cycle - 900, capture_address(0, target), old_value);
-    read_at_fraction(write_cycle, offset, capture_address(0, target), data);
-    read_at(write_cycle + 900, capture_address(0, target), new_value);
-    if (old_value == new_value) begin
-      kind = 3;
-      return;
-    end
-    kind = data == old_value ? 0 : (data == new_value ? 1 : 2);
-    if (kind == 2)
-      fail($sformatf("capture read of %0d returns %08x, the word before is %08x and after %08x", target, data,
-                     old_value, new_value));
-    if ($test$plusargs("debug")) note($sformatf("offset %0.1f: kind %0d", offset, kind));
-  endtask
-
-  // SPI
-  // Reads at 10 MHz at every synchronizer phase, host reads of a capture memory against its writes, and the
-  // host conflicts of the interface that show at the pins.
-  task automatic run_spi();
-    bit [31:0] data;
-    bit [31:0] old_value;
-    bit [31:0] new_value;
-    bit [31:0] peak_before;
-    longint reference;
-    int base_address;
-    int flips = 0;
-    int last_kind = 0;
-
-    watchdog_cycles = 260_000;
-    source_mode = SOURCE_LOOP;
-    bit_offset = 12;
-    chip_reset(16);
-    read_chip_id();
-    for (int p = 0; p < 4; p++) write_pointer(p, 0);
-
-    // A write and the read right after it, at eight phases of spi_sclk against clk.
-    for (int k = 0; k < 8; k++) begin
-      bit [31:0] value = 32'h0100_0001 * (k + 1);
-      @(posedge clk);
-      #(period_ns * k / 8.0);
-      reg_write(SCRATCH, value);
-      @(posedge clk);
-      #(period_ns * k / 8.0 + 0.05);
-      reg_check(SCRATCH, value, '1, $sformatf("SCRATCH at phase %0d/8", k));
-    end
-
-    // Capture of the measured phase, every sample.
-    channel_write(0, CH_SETTLE, 4);
-    channel_write(0, CH_GAINS, 32'h0000_1309);
-    channel_write(0, CH_CONTROL, channel_control(1, 0, 3, 0, 0));
-    wait_in_frame(3 * FRAME_CYCLES, "loop");
-    wait_capturing(0, 12 * FRAME_CYCLES, "loop");
-    wait_cycles(3000);
-
-    // Host reads of the address being written. In the loop a sample is written every 24 cycles, so a read
-    // issued at one offset from that grid meets the same write each time. The offset at which reads change from
-    // the word before the write to the word after it is found by halving, and then swept in half cycles. Every
-    // read returns one of the two words, and the change happens once.
-    channel_read(0, CH_STATUS, data);
-    reference = spi.issue_cycle;
-    base_address = data[24:16];
-    begin
-      int low = -24;
-      int high = 96;
-      int kind;
-      capture_trial(reference, base_address, low, kind);
-      if (kind != 0) fail("capture read well before its write does not return the word before it");
-      capture_trial(reference, base_address, high, kind);
-      if (kind != 1) fail("capture read well after its write does not return the word after it");
-      while (high - low > 1) begin
-        int middle = (low + high) / 2;
-        capture_trial(reference, base_address, middle, kind);
-        if (kind == 0) low = middle;
-        else if (kind == 1) high = middle;
-        else break;
-      end
-      for (int k = 0; k <= 12; k++) begin
-        real offset = real'(low) - 2.0 + 0.5 * k;
-        capture_trial(reference, base_address, offset, kind);
-        if (kind > 1) continue;
-        if (kind == 1 && last_kind == 0) flips++;
-        if (kind == 0 && last_kind == 1) flips += 10;
-        last_kind = kind;
-      end
-      note($sformatf("capture reads change from the word before to the word after at offset %0d", high));
-    end
-    if (flips != 1) fail("host reads against capture writes do not change once from the old to the new word");
-
     // A pattern memory write while its engine runs is ignored and reported.
     write_entry(1, 7, entry_word(ACT_NONE, 9000, 0));
     write_entry(1, 8, entry_word(ACT_NONE, 9000, 0));
@@ -1306,25 +1293,8 @@ module eisack_tb;
     reg_write(PATTERN_LOW + 16'd7, 32'h1234_5678);
     reg_check(PATTERN_LOW + 16'd7, 32'h1234_5678, '1, "pattern write with the engine stopped");
 
-    // A tributary change restarts the channel and keeps its peaks.
-    channel_write(0, CH_PEAK_CLEAR, 0);
-    wait_cycles(4000);
-    channel_read(0, WIDE_MAX, peak_before);
-    channel_write(0, CH_CONTROL, channel_control(1, 2, 3, 0, 0));
-    channel_read(0, CH_STATUS, data);
-    if (data[24:16] > 40) fail($sformatf("write address %0d after a tributary change", data[24:16]));
-    channel_read(0, WIDE_MAX, data);
-    if ($signed(data) < $signed(peak_before)) fail($sformatf("WIDE_MAX fell from %08x to %08x", peak_before, data));
-
-    // A structure change takes effect at the next frame start.
-    wait_tx_position(5000);
-    set_structure(4'b1000, 12'h800);
-    set_tx_model_structure(4'b1000, 12'h800);
-    set_rx_model_structure(4'b1000, 12'h800);
-    wait_tx_position(1000);
-    for (int p = 13; p < 16; p++) write_pointer(p, 0);
-    wait_cycles(2 * FRAME_CYCLES);
-    for (int p = 12; p < PATHS; p++) check_path(p, 0);
+    // The loop is in frame at its offset.
+    wait_in_frame(3 * FRAME_CYCLES, "loop");
   endtask
 
   // ALIGNMENT
@@ -1342,10 +1312,11 @@ module eisack_tb;
   task automatic run_align();
     bit [31:0] data;
     longint start;
-    int offsets[9] = '{0, 1, 2, 4, 6, 8, 11, 14, 15};
+    int offsets[5] = '{2, 6, 8, 11, 14};
 
     watchdog_cycles = 320_000;
     bit_offset = offsets[0];
+    spi.stretch = 1;
     start_own_line(los_sonet, los_e3);
     record_counts = 1;
     chip_reset(16);
@@ -1355,12 +1326,13 @@ module eisack_tb;
     reg_write(RX_CONTROL, 32'h0301);
     for (int i = 0; i < 2; i++) begin
       channel_write(i, CH_GAINS, 32'h1F0B);
-      channel_write(i, CH_SETTLE, 512);
+      channel_write(i, CH_SETTLE, LOS_SETTLE);
       channel_write(i, CH_CONTROL, channel_control(1, los_tributaries[i], 0, 0, 0));
     end
 
     // OFFSETS
-    // The other runs align at offsets 3, 5, 7, 9, 10, 12 and 13.
+    // The loss of signal below ends at offset 15. The other runs align at offsets 0, 1, 3, 4, 5, 7, 9, 10, 12
+    // and 13.
     foreach (offsets[n]) begin
       int k = offsets[n];
       if (n > 0) begin
@@ -1398,12 +1370,13 @@ module eisack_tb;
     bit [31:0] data;
     bit [3:0] sonet = 4'b1100;
     bit [11:0] e3 = 12'h5A3;
-    int active[9] = '{0, 1, 4, 5, 7, 10, 11, 13, 14};
     int pointer_paths[5] = '{0, 4, 5, 10, 13};
+    int cleared_paths[2] = '{0, 4};
 
     watchdog_cycles = 300_000;
     source_mode = SOURCE_LOOP;
     bit_offset = 10;
+    spi.stretch = 1;
     predict_on = 1;
     chip_reset(16);
     read_chip_id();
@@ -1413,7 +1386,6 @@ module eisack_tb;
     channel_write(0, CH_SETTLE, 4);
     channel_write(0, CH_CONTROL, channel_control(1, 4, 0, 0, 0));
     reg_write(IRQ_ENABLE, 32'h4);
-    wait_tx_position(1000);
     write_pointer(0, 0);
     write_pointer(1, 0);
     for (int p = 10; p < 16; p++) write_pointer(p, 0);
@@ -1439,12 +1411,19 @@ module eisack_tb;
     rx_model.alarm = 0;
     reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
 
-    // AIS on the AU-4 of group 1 for four frames, LOP on an STS-1 for nine.
-    wait_tx_position(200);
+    // IMPAIRMENTS
+    // From the same frame on: AIS on the AU-4 of group 1 for four frames, LOP on an STS-1 for eight, a single
+    // new value on another STS-1, and then three equal new values on a TU-3 while its AU-4 takes a new pointer.
+    // They start in the current frame if its pointer row is still ahead.
+    if (cycle - (next_tx_frame_start() - FRAME_CYCLES) > 4000) wait_tx_position(200);
     impair(1, 1, 16'hFFFF);
     impair(12, 1, 16'h0000);
+    impair(15, 1, {4'b0110, 2'b00, 10'd100});
     wait_tx_position(200);
+    impair(15, 0, 0);
+    impair(6, 1, {4'b0110, 2'b10, 10'd50});
     wait_tx_position(200);
+    write_pointer(0, 2);
     wait_tx_position(200);
     wait_cycles(FRAME_CYCLES / 2);
     check_path(1, 0);
@@ -1453,30 +1432,41 @@ module eisack_tb;
     if (!data[0]) fail($sformatf("channel on a TU-3 of an AU-4 in AIS not held, CH_STATUS %08x", data));
     wait_tx_position(200);
     impair(1, 0, 0);
-    // A single new value, then three equal new values.
-    impair(15, 1, {4'b0110, 2'b00, 10'd100});
-    wait_tx_position(200);
-    impair(15, 0, 0);
-    impair(6, 1, {4'b0110, 2'b10, 10'd50});
-    wait_tx_position(200);
-    write_pointer(0, 2);
-    wait_tx_position(200);
-    wait_tx_position(200);
     impair(6, 0, 0);
-    wait_tx_position(200);
-    check_path(12, 0);
+
+    // A write clears the transmit event counters, which then count on from zero.
+    wait_tx_position(8000);
+    foreach (cleared_paths[k]) begin
+      int p = cleared_paths[k];
+      reg_read(TX_EVENTS + 16'(p), data);
+      if (data[23:0] == 0) fail($sformatf("TX_EVENTS[%0d] has counted nothing before its clear", p));
+      reg_write(TX_EVENTS + 16'(p), 32'h00FF_FFFF);
+      clear_tx_counts(p, spi.issue_cycle);
+      reg_check(TX_EVENTS + 16'(p), 0, 32'hFF_FFFF, "TX_EVENTS after a write");
+    end
+
+    // A second pointer write while the first waits is dropped.
     wait_tx_position(200);
     write_pointer(10, 6);
     write_pointer(10, 7);
     wait_tx_position(200);
+    wait_tx_position(200);
+    wait_tx_position(200);
+    check_path(12, 0);
+    if (rx_model.state[12] != STATE_LOP) fail("the STS-1 under invalid pointers did not reach LOP");
     impair(12, 0, 0);
-    wait_cycles(2 * FRAME_CYCLES);
+
+    // The STS-1 leaves LOP with a new pointer.
+    write_pointer(12, 5);
+    wait_tx_position(200);
+    wait_tx_position(6000);
+    if (rx_model.state[12] != STATE_NORM) fail("the STS-1 did not leave LOP");
 
     // RESULTS
     check_dropped();
     for (int p = 0; p < PATHS; p++) check_path(p, 0);
     check_events_since_baseline();
-    foreach (active[k]) check_tx_events(active[k]);
+    for (int p = 0; p < PATHS; p++) check_tx_events(p);
     reg_read(PATH_ALARM, data);
     if (data[15:0] != rx_model.alarm) fail($sformatf("PATH_ALARM %04x, model %04x", data[15:0], rx_model.alarm));
     reg_check(IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS path alarm");
@@ -1502,11 +1492,16 @@ module eisack_tb;
     int best = 0;
     longint best_start = 0;
     bit found = 0;
-    for (longint s = estimate - 16; s <= estimate + 48 && !found; s++) begin
-      channel_model m = new(e3);
-      channel_trace trace = new();
+    // The search runs outwards from the latency usually found, over the same range.
+    for (int step = 0; step <= 2 * 54 && !found; step++) begin
+      longint s = estimate - 6 + ((step % 2) ? (step + 1) / 2 : -(step / 2));
+      channel_model m;
+      channel_trace trace;
       int kept[$];
       longint kept_word[$];
+      if (s < estimate - 16 || s > estimate + 48) continue;
+      m = new(e3);
+      trace = new();
       m.kp = gains & 31;
       m.ki = (gains >> 8) & 31;
       m.source = source;
@@ -1576,6 +1571,7 @@ module eisack_tb;
 
     watchdog_cycles = 320_000;
     bit_offset = 5;
+    spi.stretch = 1;
     start_own_line(4'b0000, 12'h000);
     record_counts = 1;
     chip_reset(16);
@@ -1592,18 +1588,20 @@ module eisack_tb;
     channel_write(ch, CH_GAINS, gains);
     channel_write(ch, CH_CONTROL, channel_control(1, 0, source, 1, 0));
     enable_issue = spi.issue_cycle;
-    wait_cycles(FRAME_CYCLES / 2);
+    wait_cycles(1000);
     channel_write(ch, CH_CONTROL, channel_control(1, 0, source, 1, 1));
     channel_read(ch, CH_STATUS, status);
     if (status[4:2] != 3'b001) fail($sformatf("CH_STATUS %08x after the arm", status));
     reg_check(channel_register(ch, CH_CONTROL), channel_control(1, 0, source, 1, 0), '1, "CH_CONTROL arm reads 0");
     wait_cycles(pre * (decimation + 1) * 24 + 2000);
-    wait_rx_position(200);
     own_line.request[4] = ACT_INC;
-    wait_cycles(FRAME_CYCLES);
     event_word = -1;
-    foreach (rx_model.events[k]) if (rx_model.events[k].path == 4 && rx_model.events[k].kind == ACT_INC)
-      event_word = rx_model.events[k].word;
+    while (event_word < 0 && cycle < enable_issue + 4 * FRAME_CYCLES) begin
+      wait_cycles(200);
+      foreach (rx_model.events[k]) if (rx_model.events[k].path == 4 && rx_model.events[k].kind == ACT_INC)
+        event_word = rx_model.events[k].word;
+    end
+    wait_cycles(600);
     channel_read(ch, CH_STATUS, status);
     if (status[4:2] != 3'b101) fail($sformatf("CH_STATUS %08x after the trigger", status));
     do channel_read(ch, CH_STATUS, status);
@@ -1621,13 +1619,10 @@ module eisack_tb;
                      write_address, pre));
 
     // The record is complete. A bit slip on the line starts now, and the read-back runs while the receiver loses
-    // and finds the frame again. clk runs at 18 ns for the read-back, at which every access still completes
-    // within 40 cycles and the dummy byte of a 10 MHz read, for fewer simulated cycles.
+    // and finds the frame again.
     reg_write(RX_STICKY, 32'h7);
-    wait_rx_position(7000);
     bit_offset = 4;
     slip_cycle = cycle;
-    set_clock_period(18.0);
     for (int j = 0; j < 512; j++) begin
       reg_read(capture_address(ch, (write_address + j) % 512), record[j]);
       if (j % 32 == 31 && oof_cycle == 0) begin
@@ -1635,7 +1630,10 @@ module eisack_tb;
         if (data[1]) oof_cycle = spi.issue_cycle;
       end
     end
-    set_clock_period(base_period_ns);
+    while (oof_cycle == 0 && cycle < slip_cycle + 6 * FRAME_CYCLES) begin
+      reg_read(RX_STATUS, data);
+      if (data[1]) oof_cycle = spi.issue_cycle;
+    end
     if (oof_cycle == 0) fail("no OOF after a bit slip");
     else if (oof_cycle - slip_cycle < 3 * FRAME_CYCLES)
       fail($sformatf("OOF %0d cycles after a bit slip, before four frames were missed", oof_cycle - slip_cycle));
@@ -1714,7 +1712,7 @@ module eisack_tb;
   endfunction
 
   // The write latency is searched from the most recent one found, outwards.
-  int last_delay = 12;
+  int last_delay = -5;
 
   task automatic compare_peaks(int count, int first_channel);
     for (int i = first_channel; i < first_channel + count; i++) begin
@@ -1760,6 +1758,7 @@ module eisack_tb;
 
     rx_ppm = ppm;
     bit_offset = 7;
+    spi.stretch = 1;
     start_own_line(sonet, e3);
     record_counts = 1;
     chip_reset(16);
@@ -1847,8 +1846,8 @@ module eisack_tb;
   endtask
 
   // LOSS OF SIGNAL
-  // rx_clk stops for 1.2 frames with an LOF time of one frame. The channels hold their frequency and restart
-  // from it.
+  // rx_clk stops for 1.2 frames with an LOF time of one frame, and the line comes back at offset 15. The
+  // channels hold their frequency and restart from it.
   task automatic loss_of_signal();
     bit [31:0] data;
     bit [31:0] frequency[2];
@@ -1864,7 +1863,7 @@ module eisack_tb;
       channel_write(i, CH_CONTROL, channel_control(0, los_tributaries[i], 0, 0, 0));
       channel_write(i, CH_CONTROL, channel_control(1, los_tributaries[i], 0, 0, 0));
     end
-    wait_cycles(FRAME_CYCLES + FRAME_CYCLES / 4);
+    wait_cycles(FRAME_CYCLES / 2);
     for (int i = 0; i < 2; i++) begin
       bit e3 = los_e3[los_tributaries[i]];
       longint limit = cycle + FRAME_CYCLES;
@@ -1880,9 +1879,10 @@ module eisack_tb;
     reg_write(RX_STICKY, 32'h7);
 
     // CLOCK STOPPED
-    wait_rx_position(5000);
     rx_clock_run = 0;
     stop_cycle = cycle;
+    bit_offset = 15;
+    skip_own_line(FRAME_WORDS - 60);
     wait_cycles(200);
     if (irq !== 1'b1) fail("irq low 200 cycles after rx_clk stopped");
     else if (irq_rise_cycle - stop_cycle < 40 || irq_rise_cycle - stop_cycle > 110)
@@ -1933,7 +1933,7 @@ module eisack_tb;
       channel_read(i, CH_STATUS, data);
       if (data[1:0] != 2'b10) fail($sformatf("channel %0d not settling after %s, CH_STATUS %08x", i, what, data));
     end
-    wait_cycles(512 * 24);
+    wait_cycles(LOS_SETTLE * 24);
     for (int i = 0; i < 2; i++) begin
       channel_read(i, CH_STATUS, data);
       if (data[2:0] != 3'b100) fail($sformatf("channel %0d not capturing after %s, CH_STATUS %08x", i, what, data));
@@ -1956,6 +1956,263 @@ module eisack_tb;
     end
   endtask
 
+  // CHANNELS IN THE LOOP
+  // Every register of every channel takes its own value, so that a write that reaches another register shows
+  // in the read-back. The trigger masks leave out the events that the engines make on the channels' paths.
+  // No channel measures a tributary of group 3, whose structure changes meanwhile.
+  int loop_tributary[MAX_CHANNELS] = '{0, 2, 4, 6, 8, 7, 5};
+  int loop_decimation[MAX_CHANNELS] = '{0, 1, 0, 2, 0, 1, 0};
+  bit [3:0] loop_trigger[MAX_CHANNELS] = '{4'h5, 4'h1, 4'hF, 4'h3, 4'hE, 4'hB, 4'h6};
+
+  function automatic bit [31:0] loop_gains(int i);
+    return {19'h0, 5'(30 - i), 3'h0, 5'(10 + i)};
+  endfunction
+
+  function automatic int loop_pretrigger(int i);
+    return 8 + 16 * i;
+  endfunction
+
+  function automatic int loop_settle(int i);
+    return 4 + i;
+  endfunction
+
+  task automatic configure_channels();
+    for (int i = 0; i < num_channels; i++) begin
+      channel_write(i, CH_GAINS, loop_gains(i));
+      channel_write(i, CH_DECIMATION, loop_decimation[i]);
+      channel_write(i, CH_PRETRIGGER, loop_pretrigger(i));
+      channel_write(i, CH_TRIGGER, loop_trigger[i]);
+      channel_write(i, CH_SETTLE, loop_settle(i));
+      channel_write(i, CH_CONTROL, channel_control(1, loop_tributary[i], 3, 0, 0));
+      channel_write(i, CH_PEAK_CLEAR, 32'h0000_FFFF);
+    end
+    for (int i = 0; i < num_channels; i++) begin
+      string what = $sformatf("channel %0d register read back", i);
+      reg_check(channel_register(i, CH_CONTROL), channel_control(1, loop_tributary[i], 3, 0, 0), '1, what);
+      reg_check(channel_register(i, CH_GAINS), loop_gains(i), '1, what);
+      reg_check(channel_register(i, CH_DECIMATION), loop_decimation[i], '1, what);
+      reg_check(channel_register(i, CH_PRETRIGGER), loop_pretrigger(i), '1, what);
+      reg_check(channel_register(i, CH_TRIGGER), loop_trigger[i], '1, what);
+      reg_check(channel_register(i, CH_SETTLE), loop_settle(i), '1, what);
+    end
+  endtask
+
+  // Samples kept over a number of words, one in D + 1 of the samples that come every eighth word.
+  function automatic longint kept_samples(longint words, int decimation);
+    longint samples = words / 8;
+    return (samples + decimation) / (decimation + 1);
+  endfunction
+
+  // Every channel is reset at once. On release it starts as from its enable: its write address starts from 0
+  // and steps once per kept sample, and the measured phase of the first sample is 0, since P and N start
+  // equal and F stays at Fn until the second sample. A write to channel 8 in between would stop channel 0 if
+  // it reached it.
+  task automatic reset_channels();
+    bit [31:0] data;
+    longint release_word;
+    reg_write(SOFT_RESET, 32'((1 << num_channels) - 1) << 8);
+    for (int i = 0; i < num_channels; i++) begin
+      channel_read(i, CH_STATUS, data);
+      if (data != 0) fail($sformatf("CH_STATUS of channel %0d is %08x in its reset", i, data));
+    end
+    reg_write(channel_register(8, CH_CONTROL), 32'h0);
+    reg_write(SOFT_RESET, 32'h0);
+    release_word = words_before(spi.issue_cycle);
+    for (int i = 0; i < num_channels; i++) begin
+      longint expected;
+      channel_read(i, CH_STATUS, data);
+      expected = kept_samples(access_word() - release_word, loop_decimation[i]);
+      if (data[2:0] != 3'b100 || longint'(data[24:16]) < expected - 2 || longint'(data[24:16]) > expected + 2)
+        fail($sformatf("channel %0d after its reset: CH_STATUS %08x, expected capturing at address %0d", i, data,
+                       expected));
+    end
+
+    for (int i = 0; i < num_channels; i++)
+      reg_check(capture_address(i, 0), 0, '1, $sformatf("channel %0d first measured phase after its reset", i));
+
+    // UNMAPPED ADDRESSES
+    // Channel numbers from NUM_CHANNELS to 15 select neither registers nor a capture memory. The capture
+    // words read through them are ones just written.
+    reg_check(channel_register(num_channels, CH_GAINS), 0, '1, "CH_GAINS of a channel that does not exist");
+    reg_check(channel_register(8, CH_CONTROL), 0, '1, "CH_CONTROL of channel 8");
+    reg_check(channel_register(15, CH_SETTLE), 0, '1, "CH_SETTLE of channel 15");
+    reg_check(capture_address(num_channels, 5), 0, '1, "capture memory of a channel that does not exist");
+    for (int i = 0; i < num_channels; i++)
+      reg_check(capture_address(8 + i, 5), 0, '1, $sformatf("capture memory of channel %0d", 8 + i));
+  endtask
+
+  // Every channel takes one one-shot record, triggered from the host after its pre-trigger samples. The last
+  // channel is armed again after its trigger, which starts its record anew.
+  task automatic record_channels();
+    bit [31:0] data;
+    bit [31:0] status;
+    longint armed[MAX_CHANNELS];
+    longint ready = 0;
+    longint rearmed;
+    int last = num_channels - 1;
+    bit [7:0] channels = 8'((1 << num_channels) - 1);
+    bit [7:0] even = channels & 8'h55;
+
+    for (int i = 0; i < num_channels; i++) if (loop_decimation[i] != 0) channel_write(i, CH_DECIMATION, 0);
+    for (int i = 0; i < num_channels; i++) begin
+      channel_write(i, CH_CONTROL, channel_control(1, loop_tributary[i], 3, 1, 1));
+      armed[i] = spi.issue_cycle;
+      if (armed[i] + 24 * (loop_pretrigger(i) + 4) > ready) ready = armed[i] + 24 * (loop_pretrigger(i) + 4);
+    end
+    wait_until(ready);
+    for (int i = 0; i < num_channels; i++) channel_write(i, CH_TRIGGER, {27'h0, 1'b1, loop_trigger[i]});
+
+    // ARM AGAIN
+    channel_read(last, CH_STATUS, status);
+    if (status[4:2] != 3'b101) fail($sformatf("channel %0d CH_STATUS %08x after its trigger", last, status));
+    channel_write(last, CH_CONTROL, channel_control(1, loop_tributary[last], 3, 1, 1));
+    rearmed = spi.issue_cycle;
+    channel_read(last, CH_STATUS, status);
+    if (status[4:2] != 3'b001 || status[24:16] > (spi.issue_cycle - rearmed) / 24 + 2)
+      fail($sformatf("channel %0d CH_STATUS %08x after a second arm", last, status));
+    wait_until(rearmed + 24 * (loop_pretrigger(last) + 4));
+    channel_write(last, CH_TRIGGER, {27'h0, 1'b1, loop_trigger[last]});
+
+    // RECORDS DONE
+    wait_until(rearmed + 24 * 516);
+    do channel_read(last, CH_STATUS, status);
+    while (!status[3] && cycle < rearmed + 24 * 600);
+    reg_read(IRQ_STATUS, data);
+    if (data[8 +: 8] != channels) fail($sformatf("IRQ_STATUS %08x after every channel's record", data));
+    for (int i = 0; i < num_channels; i++) begin
+      bit [31:0] trigger_address;
+      channel_read(i, CH_STATUS, status);
+      channel_read(i, CH_TRIGGER_ADDRESS, trigger_address);
+      if (status[4:0] != 5'b11000) fail($sformatf("channel %0d CH_STATUS %08x after its record", i, status));
+      if ((trigger_address[8:0] + 512 - loop_pretrigger(i)) % 512 != status[24:16])
+        fail($sformatf("channel %0d trigger address %0d and write address %0d for %0d pre-trigger samples", i,
+                       trigger_address[8:0], status[24:16], loop_pretrigger(i)));
+    end
+
+    // DONE BITS CLEARED ONE BY ONE
+    reg_write(IRQ_STATUS, 32'(even) << 8);
+    reg_read(IRQ_STATUS, data);
+    if (data[8 +: 8] != (channels & ~even)) fail($sformatf("IRQ_STATUS %08x after the even channels' clear", data));
+    reg_write(IRQ_STATUS, 32'(channels & ~even) << 8);
+    reg_read(IRQ_STATUS, data);
+    if (data[8 +: 8] != 0) fail($sformatf("IRQ_STATUS %08x after the odd channels' clear", data));
+  endtask
+
+  // One host read of a capture word against its write, at an offset in cycles from the sample grid. Kind 0
+  // is the word before the write, 1 the word after it, 2 anything else. The reads of the words before and
+  // after come at least 300 cycles away from the write.
+  task automatic capture_trial(longint reference, int base_address, real offset, output int kind);
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    longint write_cycle;
+    int samples;
+    int target;
+    samples = int'((cycle + 700 - reference) / 24) + 1;
+    write_cycle = reference + 24 * samples;
+    target = (base_address + samples) % 512;
+    reg_read(capture_address(0, target), old_value);
+    if (spi.issue_cycle > write_cycle - 300) fail("capture trial: the read before the write came late");
+    read_at_fraction(write_cycle, offset, capture_address(0, target), data);
+    reg_read(capture_address(0, target), new_value);
+    if (old_value == new_value) begin
+      kind = 3;
+      return;
+    end
+    kind = data == old_value ? 0 : (data == new_value ? 1 : 2);
+    if (kind == 2)
+      fail($sformatf("capture read of %0d returns %08x, the word before is %08x and after %08x", target, data,
+                     old_value, new_value));
+    if ($test$plusargs("debug")) note($sformatf("offset %0.1f: kind %0d", offset, kind));
+  endtask
+
+  // Host reads of the address being written. In the loop a sample is written every 24 cycles, so a read
+  // issued at one offset from that grid meets the same write each time. The offset at which reads change from
+  // the word before the write to the word after it is found by halving, and then swept in half cycles. Every
+  // read returns one of the two words, and the change happens once.
+  task automatic capture_reads_against_writes();
+    bit [31:0] data;
+    longint reference;
+    int base_address;
+    int flips = 0;
+    int last_kind = 0;
+    channel_read(0, CH_STATUS, data);
+    reference = spi.issue_cycle;
+    base_address = data[24:16];
+    begin
+      int low = -24;
+      int high = 96;
+      int kind;
+      capture_trial(reference, base_address, low, kind);
+      if (kind != 0) fail("capture read well before its write does not return the word before it");
+      capture_trial(reference, base_address, high, kind);
+      if (kind != 1) fail("capture read well after its write does not return the word after it");
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        capture_trial(reference, base_address, middle, kind);
+        if (kind == 0) low = middle;
+        else if (kind == 1) high = middle;
+        else break;
+      end
+      for (int k = 0; k <= 12; k++) begin
+        real offset = real'(low) - 2.0 + 0.5 * k;
+        capture_trial(reference, base_address, offset, kind);
+        if (kind > 1) continue;
+        if (kind == 1 && last_kind == 0) flips++;
+        if (kind == 0 && last_kind == 1) flips += 10;
+        last_kind = kind;
+      end
+      note($sformatf("capture reads change from the word before to the word after at offset %0d", high));
+    end
+    if (flips != 1) fail("host reads against capture writes do not change once from the old to the new word");
+  endtask
+
+  // A tributary change restarts the channel and keeps its peaks.
+  task automatic change_tributary();
+    bit [31:0] data;
+    bit [31:0] peak_before;
+    channel_write(0, CH_PEAK_CLEAR, 0);
+    wait_cycles(4000);
+    channel_read(0, WIDE_MAX, peak_before);
+    channel_write(0, CH_CONTROL, channel_control(1, 2, 3, 0, 0));
+    channel_read(0, CH_STATUS, data);
+    if (data[24:16] > 40) fail($sformatf("write address %0d after a tributary change", data[24:16]));
+    channel_read(0, WIDE_MAX, data);
+    if ($signed(data) < $signed(peak_before)) fail($sformatf("WIDE_MAX fell from %08x to %08x", peak_before, data));
+  endtask
+
+  // A structure change takes effect at the next frame start and restarts the paths of its group, which return
+  // to their reset state and whose event counters start again from zero. The restarted STS-1 paths first
+  // receive their transmitted reset value 522, whose inverted I bits count as a new value and not as an
+  // increment, since pointer 0 has not been confirmed.
+  task automatic change_structure();
+    bit [31:0] data;
+    bit [2:0] sent = 0;
+    longint change;
+    reg_read(PATH_EVENTS + 16'd14, data);
+    if (data[23:16] == 0) fail("PATH_EVENTS[14] counted no new data flag before the structure change");
+    clear_of_tx_frame_start(2000);
+    set_structure(4'b1000, 12'h800);
+    set_tx_model_structure(4'b1000, 12'h800);
+    set_rx_model_structure(4'b1000, 12'h800);
+    change = next_tx_frame_start();
+    wait_until(change + 6000);
+    for (int p = 12; p < PATHS; p++) check_path(p, 1);
+    for (int p = 13; p < PATHS; p++) write_pointer(p, 0);
+
+    // The new pointers are sent and received.
+    while (sent != 3'b111 && cycle < change + 3 * FRAME_CYCLES) begin
+      wait_cycles(500);
+      foreach (tx_check.events[k]) begin
+        path_event e = tx_check.events[k];
+        if (e.stamp > change && e.path >= 13 && e.kind == ACT_NEW && e.value == 0) sent[e.path - 13] = 1;
+      end
+    end
+    if (sent != 3'b111) fail("the new pointers of the restarted STS-1 paths were not sent");
+    wait_cycles(1500);
+    for (int p = 12; p < PATHS; p++) check_path(p, 1);
+  endtask
+
   // BIST IN TRAFFIC
   task automatic run_bist_traffic();
     bit [31:0] data;
@@ -1964,25 +2221,26 @@ module eisack_tb;
     bit [31:0] address_after[MAX_CHANNELS];
     bit [15:0] mask = 16'h0019;
     longint start_issue;
+    longint resume;
 
     watchdog_cycles = 200_000;
     source_mode = SOURCE_LOOP;
     bit_offset = 13;
     predict_on = 1;
+    spi.stretch = 1;
     chip_reset(16);
     read_chip_id();
     for (int p = 0; p < 4; p++) write_pointer(p, 0);
     write_entry(0, 0, entry_word(ACT_INC, 4, 0));
     write_entry(1, 0, entry_word(ACT_DEC, 4, 0));
-    for (int i = 0; i < num_channels; i++) begin
-      channel_write(i, CH_SETTLE, 4);
-      channel_write(i, CH_CONTROL, channel_control(1, i * 2, 3, 0, 0));
-    end
+    configure_channels();
     reg_write(IRQ_ENABLE, 32'h30);
     wait_in_frame(3 * FRAME_CYCLES, "loop");
     start_engine(0, 0, 0, 16'h0001);
     start_engine(1, 0, 0, 16'h0070);
-    wait_cycles(FRAME_CYCLES);
+    wait_capturing(0, 4 * FRAME_CYCLES, "loop");
+    for (int p = 13; p < PATHS; p++) write_pointer(p, 100 * (p - 12));
+    capture_reads_against_writes();
     event_paths = 16'h0071;
     events_baseline();
     reg_write(RX_STICKY, 32'h7);
@@ -2024,7 +2282,16 @@ module eisack_tb;
       reg_read(capture_address(1, (a + 511) % 512), data);
       if (data != 0) fail($sformatf("channel 1 address %0d not cleared by BIST", (a + 511) % 512));
     end
-    wait_cycles(3 * FRAME_CYCLES);
+    resume = cycle;
+    fork
+      begin
+        reset_channels();
+        record_channels();
+        change_tributary();
+      end
+      change_structure();
+    join
+    wait_until(resume + 3 * FRAME_CYCLES);
     check_events_since_baseline();
     for (int p = 0; p < PATHS; p++) if (event_paths[p]) check_tx_events(p);
     check_dropped();
