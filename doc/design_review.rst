@@ -47,7 +47,8 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - A dummy byte between address and data in read frames. The toggle, address and data registers are
        outside the select reset.
-     - ``test=spi``: reads at 10 MHz with the worst synchronizer phase and a colliding capture write
+     - ``test=spi``: reads at 10 MHz at every synchronizer phase, and ``test=bist_traffic``: capture memory
+       reads against its writes
      - passes in sign-off run C
    * - R5
      - The size table gave 31.1k cells at five channels and 34.7k at six, and "nearest to 32,000" chose five,
@@ -98,7 +99,8 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - A cycle budget per run, shared acquisition, and the simulator's rate measured on the first RTL.
      - each run's cycles and time in ``tb/README.rst``
-     - miss: the runs take 61 s together in run C
+     - the runs take 39.7 s together in the bench check of the sign-off command on commit ``dbcb64a``, at a
+       load of 16 on 15 cores
    * - R12
      - The 30 mA output pad's Liberty limit is 2.63 pF at the slow corner, below the 10 pF board load.
      - minor

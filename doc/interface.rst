@@ -85,7 +85,8 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use the plain input pad, 
      - in
      - 1
      - static
-     - scan shift enable. Has no effect while ``test_mode`` is low, and must be low outside shift mode.
+     - scan shift enable. It also opens every clock gate, so it must be low outside shift mode. While
+       ``test_mode`` is low, ``tx_data`` never carries the scan chains.
    * - ``test_mode``
      - in
      - 1
