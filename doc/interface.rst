@@ -522,7 +522,8 @@ The write address starts at 0 when the channel is enabled or armed and wraps fro
 - Continuous mode: every kept sample is written while the channel is enabled and neither held nor settling.
 - One-shot mode: writing arm clears done and triggered and starts writing at address 0. The first trigger
   event after at least ``CH_PRETRIGGER`` samples have been written since the arm is taken, and its write
-  address is stored in ``CH_TRIGGER_ADDRESS``. After ``512 - CH_PRETRIGGER`` more samples, writing stops and
+  address is stored in ``CH_TRIGGER_ADDRESS``. A host trigger written before then is held and taken at that
+  point, while a trigger event before then is ignored. After ``512 - CH_PRETRIGGER`` more samples, writing stops and
   done is set, together with bit ``8+i`` of ``IRQ_STATUS``. The record then holds 512 samples in write order,
   the oldest at the write address shown in ``CH_STATUS``.
 
@@ -594,7 +595,8 @@ Resets
        the first word of a frame.
    * - channel ``i`` (``SOFT_RESET[8+i]``)
      - The channel's DPLL, filters, peaks, capture state and status are cleared. Its registers keep their
-       values. Host reads of its capture memory work as usual.
+       values. Host reads of its capture memory work as usual. On release the channel starts at the next
+       word as it does when it is enabled.
    * - ``spi_cs_n`` high
      - The SPI bit counter and command are cleared. A read or write already issued completes.
 
@@ -631,5 +633,8 @@ Simultaneous requests
    * - write of ``CH_CONTROL`` (tributary or enable) while the channel runs
      - Takes effect at the next word. Changing the tributary or enabling restarts the DPLL, filters and
        capture address as a channel reset does, and keeps the peaks.
+   * - arm, or a channel restart (enable or new tributary), while a one-shot record runs
+     - The record starts again from address 0 with nothing triggered, and stays armed. A trigger in the same
+       cycle is not taken.
    * - write of ``RX_STRUCTURE`` or ``TX_STRUCTURE`` while traffic runs
      - Takes effect at the next frame start. The affected paths then restart as from reset.

@@ -286,8 +286,10 @@ A few rules settle what the table leaves open.
 
 - After reset each path is NORM with pointer 0 and not yet confirmed. A path is confirmed once its accepted
   pointer has been received as a normal pointer. Until then an inverted-bit word counts as a new value, so a
-  path acquires by three equal values and counts no event.
-- A TU-3 pointer is read only while its AU-4 is NORM and confirmed.
+  path acquires by three equal values and counts no event. A justification or a newly taken value makes the
+  path unconfirmed again until its next normal pointer.
+- A TU-3 pointer is read only while its AU-4 is NORM and has been confirmed at least once since it entered
+  NORM, so that the TU-3 pointers are still read in a frame in which the AU-4 justifies.
 - Increments, decrements, new data and values taken by three equal values all count as a change of the
   pointer for the three-frame rule. An increment or decrement within three frames of a change is ignored,
   restarts the run of equal values and does not count towards LOP.

@@ -90,8 +90,9 @@ shows when OOF changes in the very cycle in which LOF changes (survivor 14).
 The rework found that ``scan_en`` alone opens every clock gate, which corrupts the transmit line in functional
 use. The interface now says so instead of calling ``scan_en`` inert while ``test_mode`` is low.
 
-The new checks also met four places where the specification gives no outcome, so the bench avoids or assumes
-them. These are open in the specification:
+The new checks also met four places where the specification gave no outcome, so the bench avoids or assumes
+them. The specification now states the frozen RTL's behaviour for each, and the bench still checks none of
+them beyond what is given here:
 
 - a host trigger written before ``CH_PRETRIGGER`` samples have been kept (the bench triggers after them),
 - an arm written while a one-shot record is running,
