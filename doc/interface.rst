@@ -85,8 +85,8 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use the plain input pad, 
      - in
      - 1
      - static
-     - scan shift enable. It also opens every clock gate, so it must be low outside shift mode. While
-       ``test_mode`` is low, ``tx_data`` never carries the scan chains.
+     - scan shift enable. It switches every scan flop to its chain and opens every clock gate, whatever
+       ``test_mode`` is, so it must be low outside shift mode.
    * - ``test_mode``
      - in
      - 1

@@ -88,3 +88,13 @@ record says sign-off. Area is standard cells, fill aside, with the SRAMs, over t
      - see record
      - 56.3%
      - ``2026-12-20_first_signoff.rst``
+   * - sign-off run D, first ``make signoff`` from a clean checkout
+     - ``c7de856``
+     - whole sign-off run and own checks
+     - +0.795
+     - 0.00
+     - +0.022
+     - \-
+     - 540,108 fill markers off grid
+     - 56.1%
+     - ``2026-12-20_clean_signoff.rst``

@@ -328,9 +328,6 @@ module eisack_tb;
   bit [15:0] impair_word[PATHS];
   bit impair_on[PATHS];
   longint tx_frame_starts[$];
-  bit tx_framing_only = 0;
-  int tx_framing_index = 0;
-  int tx_framing_words = 0;
 
   function automatic void tx_resync(longint c);
     tx_check.reset_all();
@@ -344,7 +341,6 @@ module eisack_tb;
   always @(posedge clk) begin
     bit [15:0] word;
     bit [15:0] received;
-    bit [15:0] framing;
     bit [31:0] pair;
     bit sync_word;
     if (tx_clk === 1'b1) begin
@@ -379,15 +375,6 @@ module eisack_tb;
             rx_model.column = 24;
           end
         end
-      end else if (tx_framing_only) begin
-        if (tx_framing_index < 18) begin
-          framing = tx_framing_index < 6 ? 16'hF6F6 : (tx_framing_index < 12 ? 16'h2828 : 16'h0101);
-          tx_framing_words++;
-          if (word != framing)
-            fail($sformatf("word %0d of the frame is %04x with scan_en high, expected %04x", tx_framing_index, word,
-                           framing));
-        end
-        tx_framing_index = tx_framing_index == FRAME_WORDS - 1 ? 0 : tx_framing_index + 1;
       end else if (!tx_expect_restart || tx_zero_words == 0 || word != 0) begin
         if (tx_check.row == 0 && tx_check.column == 0) begin
           tx_frame_starts.push_back(cycle);
@@ -591,7 +578,6 @@ module eisack_tb;
     rst_n = 0;
     wait_cycles(low_cycles);
     tx_synced = 0;
-    tx_framing_only = 0;
     tx_check.sonet = 0;
     tx_check.sonet_next = 0;
     tx_check.e3 = 0;
@@ -1201,21 +1187,13 @@ module eisack_tb;
       fail($sformatf("channel 0 not capturing after its reset, CH_STATUS %08x", data));
 
     // TEST PINS
-    // With test_mode high and scan_en low the line is checked word by word as in functional use. With scan_en
-    // high and test_mode low only the frame alignment words are compared, since scan_en must be low outside
-    // shift mode and the interface gives no other content for it. The chip reset below starts the line again.
+    // With test_mode high and scan_en low the line is checked word by word as in functional use. scan_en is
+    // never raised alone, since in the chip with its scan chains every flop then shifts.
     predict_on = 0;
     wait_tx_position(FRAME_CYCLES - 1800);
     set_test_pins(1, 0);
     wait_cycles(1200);
     set_test_pins(0, 0);
-    tx_framing_index = (tx_check.row * ROW_BYTES + tx_check.column) / 2;
-    tx_framing_words = 0;
-    tx_framing_only = 1;
-    set_test_pins(0, 1);
-    wait_cycles(900);
-    set_test_pins(0, 0);
-    if (tx_framing_words != 18) fail($sformatf("%0d frame alignment words seen with scan_en high", tx_framing_words));
 
     // CHIP
     // A write frame runs through the reset and is ignored. The first frame after it starts 1 us after rst_n
