@@ -100,3 +100,86 @@ them beyond what is given here:
   ``CH_FREQUENCY`` during the reset),
 - whether a justification or a new pointer clears a path's confirmed state, on which the rule for reading a
   TU-3 pointer under its AU-4 depends (the model reads confirmed as acquired).
+
+Run E: ``make signoff`` on commit ``84b2ae8``
+----------------------------------------------
+
+The second clean run, with the fill on the grid and the reworked bench. The layout is that of run D apart
+from the fill, since no input of the flow changed between them.
+
+.. code-block:: text
+
+   PASS  design, size, placement, bench, structure, grid, antenna, parasitics, electrical, slack (63 of 63),
+         corners, crossings, macros, equiv, coverage, exceptions, clocks, constrained, sdc, mutants, power,
+         routing, ir, rtl, lvs
+   FAIL  gatesim  17 of 18 items passed
+         fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL resets: tx_clk period is
+         not three clk cycles (cycle 79755, ...)
+   PASS  mutants  all 28 of 30, control 19 of 20
+         note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+
+Gate simulation. The new test-pin step of the resets run raised ``scan_en`` with ``test_mode`` low. In the
+RTL that only opens the clock gates, but in the final netlist every scan flop then shifts, the transmit clock
+divider among them, so ``tx_clk`` lost its period. The interface already required ``scan_en`` to be low
+outside shift mode, so the step was outside the pin's use: the bench now checks ``test_mode`` alone, and the
+interface says what ``scan_en`` does (``5963991``). The checks that depend on the bench were then run again
+on the layout of run E with the bench of ``5963991``:
+
+.. code-block:: text
+
+   PASS  coverage   3 of 3 items passed
+   PASS  gatesim    18 of 18 items passed
+   PASS  mutants    2 of 2 items passed
+         survivors: 1 (rx_pointer delay_row never reset), 21 (test_mode stuck at 1 in the scan output
+         select), 24 (TX_EVENTS clear stuck at 0), 100 (LOF time compare)
+
+Mutant 21 survives again, since only raising ``scan_en`` alone could show it. The figures are now 27 of 30
+(26 needed) and 19 of 20 (14 needed).
+
+DRC is clean in every deck. The back-end deck, which run D failed on fill off the grid, reports only the 821
+Pad.fR markers inside the kit's pad cells, which sign-off does not count.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6510 s
+   SIGNOFF FAIL eisack (not signed off): 27 passed; failed: gatesim
+
+The project's own checks passed after the sign-off run: the clock-buffer drop (3.9 mV at worst), the reset
+simulation from X on the RTL and the synthesized netlist, the floorplan rules on the placed (54.7%) and the
+routed chip (56.1%), and the scan shift through all 16 chains in the final netlist. The make target still
+ended with an error, as it must when the sign-off run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run D (``c7de856``)
+     - run E (``84b2ae8``, bench of ``5963991`` for the last three rows)
+   * - worst setup slack
+     - +0.795 ns
+     - +0.794 ns
+   * - worst hold slack
+     - +0.022 ns
+     - +0.022 ns
+   * - virus power, slow corner
+     - 60.3 mW
+     - 60.0 mW
+   * - worst static drop, VDD and VSS
+     - 2.13 and 1.83 mV
+     - 2.12 and 1.83 mV
+   * - DRC markers counted
+     - 540,108
+     - 0
+   * - gate simulation
+     - 18 of 18
+     - 18 of 18
+   * - mutants
+     - 22 of 30, 12 of 20
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - above 90%
+     - 99.0% and 98.4%
+
+The two runs differ in power because the reworked virus run's window starts later and is shorter. Not run
+yet: one whole sign-off run on ``5963991`` or later, which would print the first ``SIGNOFF PASS``.
+

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. Figures are from the flow's own reports at the slow corner unless the
+``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
+``make signoff SIGNOFF_FLAGS=--record`` (run E). One row per run that decided something. Figures are from the flow's own reports at the slow corner unless the
 record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -97,4 +98,34 @@ record says sign-off. Area is standard cells, fill aside, with the SRAMs, over t
      - \-
      - 540,108 fill markers off grid
      - 56.1%
+     - ``2026-12-20_clean_signoff.rst``
+   * - bench rework (sign-off bench, coverage and mutants checks)
+     - ``dbcb64a``
+     - function checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-20_clean_signoff.rst``
+   * - sign-off run E, ``make signoff`` from a clean checkout
+     - ``84b2ae8``
+     - whole sign-off run and own checks
+     - +0.794
+     - 0.00
+     - +0.022
+     - \-
+     - 0
+     - 56.1%
+     - ``2026-12-20_clean_signoff.rst``
+   * - coverage, gate simulation and mutants on the layout of run E
+     - ``5963991``
+     - three sign-off checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - ``2026-12-20_clean_signoff.rst``
