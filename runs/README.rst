@@ -2,8 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
-``make signoff SIGNOFF_FLAGS=--record`` (run E). One row per run that decided something. Figures are from the flow's own reports at the slow corner unless the
-record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
+``make signoff SIGNOFF_FLAGS=--record`` (run F). One row per run that decided something. Figures are from
+the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,13 @@ record says sign-off. Area is standard cells, fill aside, with the SRAMs, over t
      - \-
      - \-
      - ``2026-12-20_clean_signoff.rst``
+   * - sign-off run F, ``make signoff`` from a clean checkout, ``SIGNOFF PASS``
+     - ``12fd290``
+     - whole sign-off run and own checks
+     - +0.794
+     - 0.00
+     - +0.022
+     - \-
+     - 0
+     - 56.1%
+     - ``2026-12-21_signoff_pass.rst``
