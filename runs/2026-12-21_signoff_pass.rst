@@ -66,6 +66,20 @@ The project's own checks all passed after the sign-off run:
      - 0
      - 0 (821 Pad.fR markers inside the kit's pad cells are not counted)
 
+The worst path of each kind, from the sign-off report (slack, start, end):
+
+.. code-block:: text
+
+   setup     func  slow  0.795  g_channel[4].u_filter.step[1]            -> u_filter.low_pass[31]
+   output    func  slow  0.794  u_host.u_registers.irq                   -> irq
+   recovery  func  slow  1.289  u_reset_synchronizer.stage_last          -> g_channel[0].u_registers.tributary[3]
+   hold      func  fast  0.029  g_channel[0].u_capture_control.memory_address[6] -> u_capture.u_macro/A_ADDR[6]
+   removal   func  fast  0.367  u_rx_reset_synchronizer.stage_last       -> u_rx_capture.g_word[4].stored[5]
+   hold      shift fast  0.022  u_host.u_spi.request_write               -> u_host.u_bridge.reg_write/SCD
+
+The recovery path carries the core reset from its synchronizer through a string of about 40 repair buffers
+to the channel registers. It meets the period with 1.3 ns to spare, and was left as it is.
+
 The mutant survivors are the four of the check after run E: the receive row delay register without reset
 (1), ``test_mode`` stuck at 1 in the scan output select (21), the transmit event block's write acknowledge
 (24), and the LOF frame count after a state change (100). Mutant 100 sets the count to 2 instead of 0 when LOF
