@@ -77,7 +77,7 @@ The worst path of each kind, from the sign-off report (slack, start, end):
    removal   func  fast  0.367  u_rx_reset_synchronizer.stage_last       -> u_rx_capture.g_word[4].stored[5]
    hold      shift fast  0.022  u_host.u_spi.request_write               -> u_host.u_bridge.reg_write/SCD
 
-The recovery path carries the core reset from its synchronizer through a string of about 40 repair buffers
+The recovery path carries the core reset from its synchronizer through a string of 32 repair buffers
 to the channel registers. It meets the period with 1.3 ns to spare, and was left as it is.
 
 The mutant survivors are the four of the check after run E: the receive row delay register without reset
