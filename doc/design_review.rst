@@ -99,8 +99,8 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - A cycle budget per run, shared acquisition, and the simulator's rate measured on the first RTL.
      - each run's cycles and time in ``tb/README.rst``
-     - the runs take 39.7 s together in the bench check of the sign-off command on commit ``dbcb64a``, at a
-       load of 16 on 15 cores
+     - miss: the runs took 44.5 s together in sign-off run F, beside the rule decks, and 39.7 s in the bench
+       check on commit ``dbcb64a`` at a load of 16 on 15 cores
    * - R12
      - The 30 mA output pad's Liberty limit is 2.63 pF at the slow corner, below the 10 pF board load.
      - minor
