@@ -103,3 +103,9 @@ max = 3.0
 [[goal]]
 figure = "bench_rx_cycles_per_word"
 max = 3.0
+
+# OUTLINE
+# fixed at RTL freeze: die 2243.52 x 2759.40 um for 56% utilization of a 1524.48 x 2033.64 um core
+[[goal]]
+figure = "die_area_um2"
+max = 6190770
