@@ -74,37 +74,38 @@ floorplan_INPUT := $(RESULTS_DIR)/synth.v
 scan_swap_INPUT := $(RESULTS_DIR)/floorplan.odb
 pdn_INPUT := $(RESULTS_DIR)/scan_swap.odb
 global_place_INPUT := $(RESULTS_DIR)/pdn.odb flow/scan_stitch.tcl
-detail_place_INPUT := $(RESULTS_DIR)/global_place.odb
+detail_place_INPUT := $(RESULTS_DIR)/global_place.odb flow/reset_tree.tcl
 clock_tree_INPUT := $(RESULTS_DIR)/detail_place.odb
 global_route_INPUT := $(RESULTS_DIR)/clock_tree.odb
 detail_route_INPUT := $(RESULTS_DIR)/global_route.odb
+eco_INPUT := $(RESULTS_DIR)/detail_route.odb
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/timing_check.tcl flow/supply_check.tcl \
-  $(SDC_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+  flow/reset_report.tcl $(SDC_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
 # The stages are named in full, since make would not chain one pattern rule through several stages.
-STAGES := floorplan scan_swap pdn global_place detail_place clock_tree global_route
+STAGES := floorplan scan_swap pdn global_place detail_place clock_tree global_route detail_route
 
-$(foreach stage,$(STAGES) detail_route,$(RESULTS_DIR)/$(stage).stamp): $(RESULTS_DIR)/%.stamp: $$($$*_INPUT) \
+$(foreach stage,$(STAGES) eco,$(RESULTS_DIR)/$(stage).stamp): $(RESULTS_DIR)/%.stamp: $$($$*_INPUT) \
   flow/%.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).odb): $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 	$(PNR_RUN) flow/$*.tcl 2>&1 | tee $(LOG_DIR)/$*.log
 
-# Detailed routing ends the layout with the filled database, its DEF and the final netlist.
+# The ECO on the routed database ends the layout with the filled database, its DEF and the final netlist.
 FINAL_FILES := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v
 
-$(FINAL_FILES) &: $(RESULTS_DIR)/detail_route.stamp
-	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
+$(FINAL_FILES) &: $(RESULTS_DIR)/eco.stamp
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 
-$(RESULTS_DIR)/global_route.odb $(FINAL_FILES): private PNR_THREADS := $(ROUTE_THREADS)
+$(RESULTS_DIR)/global_route.odb $(RESULTS_DIR)/detail_route.odb $(FINAL_FILES): private PNR_THREADS := $(ROUTE_THREADS)
 
-.PHONY: floorplan scan_swap pdn global_place detail_place place clock_tree global_route detail_route route
+.PHONY: floorplan scan_swap pdn global_place detail_place place clock_tree global_route detail_route eco route
 $(STAGES): %: $(RESULTS_DIR)/%.odb
 place: detail_place
-detail_route: $(RESULTS_DIR)/final.odb
-route: detail_route
+eco: $(RESULTS_DIR)/final.odb
+route: eco
 
 # FLOORPLAN RULES
 .PHONY: check_floorplan check_floorplan_fails

@@ -115,10 +115,9 @@ foreach {inst net} $sram_clocks {
 
 # SCAN ENABLE
 # scan_en and test_mode are constants under every mode's case analysis, which the repairs take as a reason
-# to leave their nets alone. With the case analysis lifted, repair gives them buffer trees like other nets.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# to leave their nets alone. Here they get buffer trees like other nets.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # PROPAGATED CLOCKS
 # Port delays count from the mean arrival of the registers, which the constraints find once the tree stands.
@@ -127,8 +126,13 @@ source flow/timing.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Each repair works on every mode at both corners at once, so hold is repaired along the scan chains and in
+# the BIST mode as well. The table before and after each repair shows what it did to every scene.
+report_scene_slack "after the tree"
 repair_timing -setup -setup_margin $setup_margin
+report_scene_slack "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
+report_scene_slack "after hold repair"
 detailed_placement
 check_placement -verbose
 
@@ -148,6 +152,7 @@ report_checks -path_delay min_max -to [get_ports {tx_data[*]}] -format end
 source flow/supply_check.tcl
 source flow/timing_check.tcl
 report_clock_skew
+source flow/reset_report.tcl
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/global_place.odb
 source flow/timing.tcl
+source flow/reset_tree.tcl
 
 # LEGALIZATION
 detailed_placement

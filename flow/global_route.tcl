@@ -20,8 +20,11 @@ global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
 # are routed again at the end of the edits.
 estimate_parasitics -global_routing
 global_route -start_incremental
+report_scene_slack "on the global routes"
 repair_timing -setup -setup_margin $setup_margin
+report_scene_slack "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
+report_scene_slack "after hold repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
 set report [open $::env(RESULTS_DIR)/congestion.rpt]
@@ -38,6 +41,7 @@ estimate_parasitics -global_routing
 source flow/supply_check.tcl
 source flow/timing_check.tcl
 check_placement
+source flow/reset_report.tcl
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -1,9 +1,6 @@
 # LIBERTY
-# Setup is timed and repaired at the slow corner, hold at the fast one too.
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+# Both corners' libraries are read whole. The cells link to the slow ones, and each timing scene picks its
+# corner's libraries by name.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  read_liberty $lib
 }
