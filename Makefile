@@ -204,3 +204,5 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 include checks.mk
+include sequences.mk
+include handoff.mk

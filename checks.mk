@@ -26,31 +26,39 @@ reset_x_fails: $(RESULTS_DIR)/synth.v $(RESET_X_BENCH)
 
 # SCAN SHIFT
 # The chains are traced in the netlist of the detailed placement, or in the final netlist at sign-off, and
-# every chain must deliver its pattern after its own latency in shift mode.
+# the flush test written from the trace is replayed on the same netlist strobe by strobe.
 SCAN_DIR = $(RESULTS_DIR)/scan
 SCAN_NETLIST = $(RESULTS_DIR)/netlist/detail_place.v
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 
-$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) scripts/scan_chains.py
+$(SCAN_DIR)/chains.txt $(SCAN_DIR)/vectors.txt &: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(@D) $(LOG_DIR)
-	python3 scripts/scan_chains.py $< --plusargs $@ 2>&1 | tee $(LOG_DIR)/scan_chains.log
+	python3 scripts/scan_chains.py $< --table $(SCAN_DIR)/chains.txt --vectors $(SCAN_DIR)/vectors.txt 2>&1 | \
+	  tee $(LOG_DIR)/scan_chains.log
+
+# The table and vectors of the final netlist join the hand-off views once the replay has passed.
+SCAN_HANDOFF = $(filter $(RESULTS_DIR)/final.v,$(SCAN_NETLIST))
 
 .PHONY: scan_shift scan_shift_fails
-scan_shift: $(SCAN_DIR)/chains.args $(SCAN_BENCH)
-	$(call simulate,scan_shift_tb,$(SCAN_NETLIST) $(SCAN_BENCH)) $$(cat $<) 2>&1 | tee $(LOG_DIR)/scan_shift.log
+scan_shift: $(SCAN_DIR)/vectors.txt $(SCAN_BENCH)
+	$(call simulate,scan_shift_tb,$(SCAN_NETLIST) $(SCAN_BENCH)) +vectors=$< 2>&1 | tee $(LOG_DIR)/scan_shift.log
 	grep -q "SCAN SHIFT PASS" $(LOG_DIR)/scan_shift.log
+	$(if $(SCAN_HANDOFF),mkdir -p $(HANDOFF_DIR))
+	$(if $(SCAN_HANDOFF),cp $(SCAN_DIR)/chains.txt $(HANDOFF_DIR)/eisack_scan_chains.txt)
+	$(if $(SCAN_HANDOFF),cp $(SCAN_DIR)/vectors.txt $(HANDOFF_DIR)/eisack_scan_vectors.txt)
 
 # A copy of the netlist with the scan input of the middle flop of chain 2 left open must fail the trace, and
-# chain 2 must fail in simulation with the figures of the intact netlist.
+# the vectors of the intact netlist must fail on chain 2 alone.
 $(SCAN_DIR)/cut.v: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py $< --cut 2 $@ > /dev/null
 
-scan_shift_fails: $(SCAN_DIR)/cut.v $(SCAN_DIR)/chains.args $(SCAN_BENCH)
+scan_shift_fails: $(SCAN_DIR)/cut.v $(SCAN_DIR)/vectors.txt $(SCAN_BENCH)
 	! python3 scripts/scan_chains.py $< > $(LOG_DIR)/scan_chains_fails.log 2>&1
 	grep "FAIL chain 2: .* reaches nothing" $(LOG_DIR)/scan_chains_fails.log
-	! $(call simulate,scan_shift_tb,$< $(SCAN_BENCH)) $$(cat $(SCAN_DIR)/chains.args) > $(LOG_DIR)/scan_shift_fails.log 2>&1
-	grep -E "^chain  2: .*, +[1-9][0-9]* wrong" $(LOG_DIR)/scan_shift_fails.log
+	! $(call simulate,scan_shift_tb,$< $(SCAN_BENCH)) +vectors=$(SCAN_DIR)/vectors.txt > $(LOG_DIR)/scan_shift_fails.log 2>&1
+	grep -m 1 -E "^FAIL chain 2, cycle [0-9]+: tx_data\[2\]" $(LOG_DIR)/scan_shift_fails.log
+	! grep -E "^FAIL chain ([013-9]|1[0-5])," $(LOG_DIR)/scan_shift_fails.log
 
 # CLOCK BUFFER IR DROP
 # The static drop at every cell of the clock trees, from the voltage files of the sign-off run.
@@ -93,7 +101,7 @@ function:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := function global_place equiv equiv_fails early detail_place check_floorplan check_floorplan_fails \
-  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails bist_fault
+  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails bist_fault pad_order_fails ir_split_fails
 
 .PHONY: ci
 ci:
@@ -113,7 +121,9 @@ ci:
 .PHONY: signoff
 signoff: gds handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock_ir reset_x check_floorplan check_routed || status=1; \
+	$(MAKE) --no-print-directory clock_ir reset_x check_floorplan check_routed bist_replay bist_replay_fails \
+	  || status=1; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS_DIR)/final.v SCAN_DIR=$(RESULTS_DIR)/scan_final \
 	  || status=1; \
+	$(MAKE) --no-print-directory handoff_reports || status=1; \
 	exit $$status

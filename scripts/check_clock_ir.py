@@ -1,57 +1,15 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import re
 import sys
 from pathlib import Path
+
+from layout_files import fail, macro_class, plain, read_lef, read_table, section
 
 CLOCK_PINS = {"CLK", "A_CLK", "A_BIST_CLK"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate)")
 GATE_CELLS = re.compile(r"sg13g2_s?lgcp")
 MUX_CELLS = re.compile(r"sg13g2_mux2")
-
-
-def fail(message):
-    print(f"FAIL {message}")
-    sys.exit(1)
-
-
-def read_lef(paths):
-    """Pin directions and class of every macro."""
-    macros = {}
-    for path in paths:
-        macro = pin = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    macros[macro] = {"class": "", "pins": {}}
-                elif macro and words[0] == "CLASS" and pin is None:
-                    macros[macro]["class"] = words[1]
-                elif macro and words[0] == "PIN":
-                    pin = words[1]
-                elif macro and pin and words[0] == "DIRECTION":
-                    macros[macro]["pins"][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif words[1] == macro:
-                        macro = pin = None
-    return macros
-
-
-def section(text, name, path):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        fail(f"{path} has no {name} section")
-    return [statement.strip() for statement in match[1].split(";") if statement.strip()]
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 def read_def(path, macros):
@@ -102,7 +60,7 @@ def clock_cells(masters, nets, macros):
         drivers = [(inst, pin) for inst, pin in nets[net] if direction(inst, pin) == "OUTPUT"]
         for inst, pin in drivers:
             master = masters[inst]
-            if macros[master]["class"] == "PAD":
+            if macro_class(macros[master]) == "PAD":
                 continue
             found[inst] = master
             if PASS_CELLS.match(master):
@@ -123,26 +81,23 @@ def read_voltages(path, ground):
     if not path.is_file():
         fail(f"no voltage file {path}")
     worst = {}
-    with open(path, newline="") as stream:
-        rows = csv.reader(stream)
-        header = [field.strip() for field in next(rows, [])]
-        names = [name for name in ("Instance", "Instance name") if name in header]
-        if not names or "Voltage" not in header:
-            fail(f"{path}: header {header} has no Instance and Voltage columns")
-        instance_column = header.index(names[0])
-        voltage_column = header.index("Voltage")
-        for number, row in enumerate(rows, start=2):
-            if len(row) != len(header):
-                fail(f"{path} line {number}: {len(row)} fields where the header has {len(header)}")
-            instance = plain(row[instance_column].strip())
-            try:
-                volts = float(row[voltage_column])
-            except ValueError:
-                fail(f"{path} line {number}: voltage {row[voltage_column]!r} is not a number")
-            if not instance:
-                fail(f"{path} line {number}: no instance")
-            if instance not in worst or (volts > worst[instance] if ground else volts < worst[instance]):
-                worst[instance] = volts
+    header, rows = read_table(path)
+    header = [field.strip() for field in header]
+    names = [name for name in ("Instance", "Instance name") if name in header]
+    if not names or "Voltage" not in header:
+        fail(f"{path}: header {header} has no Instance and Voltage columns")
+    instance_column = header.index(names[0])
+    voltage_column = header.index("Voltage")
+    for number, row in rows:
+        instance = plain(row[instance_column].strip())
+        try:
+            volts = float(row[voltage_column])
+        except ValueError:
+            fail(f"{path} line {number}: voltage {row[voltage_column]!r} is not a number")
+        if not instance:
+            fail(f"{path} line {number}: no instance")
+        if instance not in worst or (volts > worst[instance] if ground else volts < worst[instance]):
+            worst[instance] = volts
     if not worst:
         fail(f"{path} holds no voltages")
     return worst

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -221,10 +222,82 @@ def write_cut(netlist_path, flop, path):
         stream.write(text[:start] + cut + text[end:])
 
 
+# FLUSH TEST
+SETUP_CYCLES = 2
+MARKER_ONES = 8
+FLUSH = (0, 0, 1, 1)
+PERIOD_NS = 50
+CLOCK_FALL_NS = 25
+INPUT_NS = 8
+STROBE_NS = 45
+
+
+def flush_stream(chain, flush_bits):
+    """Eight ones, the chain number and its complement, then the flush pattern."""
+    number = [(chain >> shift) & 1 for shift in (3, 2, 1, 0)]
+    marker = [1] * MARKER_ONES + number + [1 - bit for bit in number]
+    return marker + [FLUSH[index % len(FLUSH)] for index in range(flush_bits)]
+
+
+def write_vectors(path, chains, netlist_name):
+    latencies = [latency(edges) for _, edges, _ in chains]
+    longest = max(len(flops) for flops, _, _ in chains)
+    flush_bits = -(-longest // len(FLUSH)) * len(FLUSH)
+    streams = [flush_stream(chain, flush_bits) for chain in range(CHAINS)]
+    stream_bits = len(streams[0])
+    cycles = SETUP_CYCLES + stream_bits + max(latencies)
+
+    lines = [
+        f"# Scan chain flush test of eisack, {CHAINS} chains, traced in {netlist_name}",
+        f"# One line per tester cycle of {PERIOD_NS} ns. Columns:",
+        "#   cycle      tester cycle, from 0",
+        "#   test_mode  level driven on test_mode",
+        "#   scan_en    level driven on scan_en",
+        "#   rst_n      level driven on rst_n",
+        f"#   clk        1 is a pulse, rising at 0 ns and falling at {CLOCK_FALL_NS} ns. 0 keeps clk low.",
+        "#   rx_data    hex value driven on rx_data[15:0], bit i into chain i",
+        "#   tx_data    hex value expected on tx_data[15:0], bit i out of chain i",
+        "#   mask       hex, bit i set where tx_data[i] is compared, clear where it is don't care",
+        f"# Inputs change {INPUT_NS} ns after the cycle start and tx_data is strobed at {STROBE_NS} ns.",
+        "# rx_clk, spi_sclk and spi_mosi are held low and spi_cs_n high throughout.",
+        f"# Each chain receives {MARKER_ONES} ones, its number and the complement in 4 bits each (MSB first),",
+        f"# then 0011 repeated over {flush_bits} bits. A bit driven in cycle n is expected in cycle n + latency.",
+        "# Latency in cycles, chains 0 to 15: " + " ".join(map(str, latencies)),
+        "# cycle test_mode scan_en rst_n clk rx_data tx_data mask",
+    ]
+    for cycle in range(cycles):
+        position = cycle - SETUP_CYCLES
+        clock = int(cycle >= SETUP_CYCLES)
+        driven = expected = mask = 0
+        for chain in range(CHAINS):
+            if 0 <= position < stream_bits:
+                driven |= streams[chain][position] << chain
+            shifted = position - latencies[chain]
+            if 0 <= shifted < stream_bits:
+                mask |= 1 << chain
+                expected |= (streams[chain][shifted] ^ chains[chain][2]) << chain
+        lines.append(f"{cycle:5d} 1 1 1 {clock} {driven:04x} {expected:04x} {mask:04x}")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return cycles
+
+
+def write_table(path, chains):
+    rows = [("chain", "scan_in", "scan_out", "length", "latency", "first_flop", "last_flop")]
+    for chain, (flops, edges, _) in enumerate(chains):
+        rows.append((str(chain), f"rx_data[{chain}]", f"tx_data[{chain}]", str(len(flops)), str(latency(edges)),
+                     flops[0], flops[-1]))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
+    with open(path, "w") as stream:
+        for row in rows:
+            stream.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1] + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--plusargs", help="file for the bench's chain figures")
+    parser.add_argument("--table", help="file for the chain table")
+    parser.add_argument("--vectors", help="file for the flush test as tester cycles")
     parser.add_argument("--cut", nargs=2, metavar=("CHAIN", "FILE"), help="write a copy with one scan input open")
     options = parser.parse_args()
 
@@ -245,16 +318,16 @@ def main():
 
     # REPORT
     print("chain  flops  falling  inverted  latency")
-    lines = []
     for chain, (flops, edges, inverted) in enumerate(chains):
-        cycles = latency(edges)
-        print(f"{chain:5d}  {len(flops):5d}  {sum(edges):7d}  {inverted:8d}  {cycles:7d}")
-        lines += [f"+length{chain}={len(flops)}", f"+latency{chain}={cycles}", f"+inverted{chain}={inverted}"]
+        print(f"{chain:5d}  {len(flops):5d}  {sum(edges):7d}  {inverted:8d}  {latency(edges):7d}")
     print(f"{len(on_chains)} scan flops on {CHAINS} chains")
 
-    if options.plusargs:
-        with open(options.plusargs, "w") as stream:
-            stream.write("\n".join(lines) + "\n")
+    if options.table:
+        write_table(options.table, chains)
+        print(f"chain table in {options.table}")
+    if options.vectors:
+        cycles = write_vectors(options.vectors, chains, os.path.basename(options.netlist))
+        print(f"{cycles} tester cycles in {options.vectors}")
     if options.cut:
         chain = int(options.cut[0])
         flops = chains[chain][0]

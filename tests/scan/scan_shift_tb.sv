@@ -3,21 +3,22 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
-  localparam realtime SHIFT_PERIOD = 50.0;  // 20 MHz scan clock
-  localparam realtime DRIVE_TIME = 10.0;  // after the rising edge
-  localparam realtime SAMPLE_TIME = 45.0;
-  localparam int PATTERN_BITS = 256;  // compared on each chain after it has filled
+  localparam realtime PERIOD = 50.0;  // 20 MHz scan clock
+  localparam realtime CLOCK_FALL = 25.0;
+  localparam realtime INPUT_TIME = 8.0;
+  localparam realtime STROBE_TIME = 45.0;
+  localparam int MIN_COMPARED = 256;  // strobes per chain below which the file proves nothing
 
   // PINS
   logic clk = 0;
-  logic rst_n = 1;
+  logic rst_n = 0;
   logic rx_clk = 0;
   logic [15:0] rx_data = '0;
   logic spi_sclk = 0;
   logic spi_cs_n = 1;
   logic spi_mosi = 0;
-  logic scan_en = 1;
-  logic test_mode = 1;
+  logic scan_en = 0;
+  logic test_mode = 0;
   wire irq;
   wire tx_clk;
   wire [15:0] tx_data;
@@ -39,80 +40,91 @@ module scan_shift_tb;
     .test_mode(test_mode)
   );
 
-  always #(SHIFT_PERIOD / 2) clk = !clk;
+  // VECTORS
+  typedef struct {
+    int cycle;
+    logic test_mode;
+    logic scan_en;
+    logic rst_n;
+    logic pulse;
+    logic [15:0] rx_data;
+    logic [15:0] expected;
+    logic [15:0] mask;
+  } vector_t;
 
-  // CHAIN FIGURES
-  // Length, latency in shift cycles and inversion of each chain come from the trace of the netlist.
-  int length[CHAINS];
-  int latency[CHAINS];
-  bit inverted[CHAINS];
-  int cycles = 0;
+  vector_t vectors[$];
 
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])
-          || !$value$plusargs($sformatf("latency%0d=%%d", chain), latency[chain])
-          || !$value$plusargs($sformatf("inverted%0d=%%d", chain), inverted[chain])) begin
-        $fatal(1, "SCAN SHIFT FAIL: no figures for chain %0d", chain);
+  task automatic read_vectors(string path);
+    int file;
+    int line_number = 0;
+    string line;
+    vector_t vector;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "SCAN SHIFT FAIL: cannot open %s", path);
+    while ($fgets(line, file)) begin
+      line_number++;
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %b %b %b %b %h %h %h", vector.cycle, vector.test_mode, vector.scan_en, vector.rst_n,
+                  vector.pulse, vector.rx_data, vector.expected, vector.mask) != 8
+          || $isunknown({vector.test_mode, vector.scan_en, vector.rst_n, vector.pulse, vector.rx_data, vector.expected,
+                         vector.mask})) begin
+        $fatal(1, "SCAN SHIFT FAIL: line %0d of %s does not parse: %s", line_number, path, line);
       end
-      if (latency[chain] > cycles) cycles = latency[chain];
+      if (vector.cycle != vectors.size()) begin
+        $fatal(1, "SCAN SHIFT FAIL: line %0d of %s holds cycle %0d, expected %0d", line_number, path, vector.cycle,
+               vectors.size());
+      end
+      vectors.push_back(vector);
     end
-    cycles += PATTERN_BITS;
-  end
+    $fclose(file);
+    if (vectors.size() == 0) $fatal(1, "SCAN SHIFT FAIL: no vectors in %s", path);
+  endtask
 
-  // PATTERN
-  // Each chain gets its own maximal-length sequence, so a chain that is one flop long or short, or that
-  // delivers another chain's bits, fails.
-  bit [15:0] lfsr[CHAINS];
-  bit sent[CHAINS][$];
-
-  function automatic bit [15:0] step(bit [15:0] state);
-    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
-  endfunction
-
-  // SHIFT
-  int errors[CHAINS];
-  int checked[CHAINS];
+  // REPLAY
+  int compared[CHAINS];
+  int wrong[CHAINS];
 
   initial begin
-    for (int chain = 0; chain < CHAINS; chain++) lfsr[chain] = 16'h1d0f + 16'(chain * 977);
-    #1;
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge clk);
-      #(DRIVE_TIME);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        lfsr[chain] = step(lfsr[chain]);
-        rx_data[chain] = lfsr[chain][0];
-        sent[chain].push_back(lfsr[chain][0]);
-      end
+    string path;
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "SCAN SHIFT FAIL: no +vectors=FILE");
+    read_vectors(path);
+    $display("%0d tester cycles from %s", vectors.size(), path);
 
-      #(SAMPLE_TIME - DRIVE_TIME);
+    foreach (vectors[index]) begin
+      automatic vector_t vector = vectors[index];
+      clk = vector.pulse;
+      #(INPUT_TIME);
+      {test_mode, scan_en, rst_n, rx_data} = {vector.test_mode, vector.scan_en, vector.rst_n, vector.rx_data};
+      #(CLOCK_FALL - INPUT_TIME);
+      clk = 0;
+      #(STROBE_TIME - CLOCK_FALL);
+
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= latency[chain]) begin
-          checked[chain]++;
-          if (tx_data[chain] !== (sent[chain][cycle - latency[chain]] ^ inverted[chain])) begin
-            if (errors[chain] < 3) begin
-              $display("chain %0d, shift %0d: tx_data=%b, sent %0d shifts before was %b", chain, cycle,
-                       tx_data[chain], latency[chain], sent[chain][cycle - latency[chain]]);
-            end
-            errors[chain]++;
+        if (vector.mask[chain]) begin
+          compared[chain]++;
+          if (tx_data[chain] !== vector.expected[chain]) begin
+            $display("FAIL chain %0d, cycle %0d: tx_data[%0d] is %b, expected %b", chain, vector.cycle, chain,
+                     tx_data[chain], vector.expected[chain]);
+            wrong[chain]++;
           end
         end
       end
+      #(PERIOD - STROBE_TIME);
     end
 
     // RESULT
     begin
-      int failed = 0;
+      int failed;
+      failed = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        $display("chain %2d: %4d flops, %4d shifts of latency, %4d bits compared, %4d wrong", chain, length[chain],
-                 latency[chain], checked[chain], errors[chain]);
-        if (errors[chain] > 0 || checked[chain] < PATTERN_BITS) failed++;
+        $display("chain %2d: %4d strobes compared, %4d wrong", chain, compared[chain], wrong[chain]);
+        if (wrong[chain] > 0 || compared[chain] < MIN_COMPARED) failed++;
       end
       if (failed > 0) begin
-        $error("SCAN SHIFT FAIL: %0d of %0d chains do not deliver their pattern", failed, CHAINS);
+        $error("SCAN SHIFT FAIL: %0d of %0d chains fail or are compared on fewer than %0d strobes", failed, CHAINS,
+               MIN_COMPARED);
       end else begin
-        $display("SCAN SHIFT PASS: %0d chains deliver their pattern after their length", CHAINS);
+        $display("SCAN SHIFT PASS: every strobe of %0d cycles matches on %0d chains", vectors.size(), CHAINS);
       end
     end
     $finish;
