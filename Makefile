@@ -191,6 +191,14 @@ $(RESULTS_DIR)/eisack_routed.png: $(RESULTS_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_WIRES=1 PICTURE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | \
 	  tee $(LOG_DIR)/picture_routed.log
 
+# ROUTING USE
+# Share of the Metal2 to Metal4 tracks that the global routes use over the one-cycle loops, below the straps
+# and in the whole core, from the database of the global route stage.
+.PHONY: route_usage
+route_usage: $(RESULTS_DIR)/global_route.odb scripts/route_usage.tcl
+	@mkdir -p $(LOG_DIR)
+	ROUTE_DB=$< $(PNR_RUN) scripts/route_usage.tcl 2>&1 | tee $(LOG_DIR)/route_usage.log
+
 # EARLY SIGN-OFF
 .PHONY: early
 early: $(RESULTS_DIR)/global_place.odb

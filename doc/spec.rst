@@ -592,18 +592,194 @@ given north to south on the west and east sides and west to east on the north an
 Power grid and IR budget
 ------------------------
 
-- A core ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS pads.
-- Metal1 follow-pin rails, TopMetal1 vertical and TopMetal2 horizontal straps, and via stacks from Metal1 to
-  TopMetal1 feed the cells.
-- Metal5 straps cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and run in the channels beside the
-  SRAMs.
+- A core ring of 12 um runs on TopMetal1 along the west and east sides and on TopMetal2 along the north and
+  south sides. TopMetal2 stubs join it to the supply rails of the pad ring on the west and east sides only, 20
+  or 21 a side for each net. The five VDD and five VSS pads feed those rails, so the north and south pads
+  reach the core ring through the pad ring.
+- Metal1 follow-pin rails of 0.44 um feed the cells. TopMetal1 vertical and TopMetal2 horizontal straps of
+  6 um on an 80.64 um pitch carry the current over the core, and a via stack from Metal1 to TopMetal1 stands
+  wherever a TopMetal1 strap crosses a rail of its net. The TopMetal1 straps end on the north and south sides
+  of the ring. The TopMetal2 straps join the TopMetal1 straps but stop at the outermost ones, short of the ring.
+- Metal5 straps of 2.6 um on a 20.16 um pitch cross the Metal4 supply pins of each SRAM (VDD!, VDDARRAY!,
+  VSS!), run in the channels beside the SRAMs, and reach up to the TopMetal1 straps. Five or six TopMetal1
+  straps of each net cross each SRAM.
 
 The limit is 2% per rail at 1.25 times the virus current. Static drop is linear in current, so this is 1.6% at
 the virus current, which is what sign-off measures: 17.3 mV at the slow corner's 1.08 V. The 1.5% limit at
-clock buffers becomes 1.2%, or 13.0 mV. Sign-off feeds each net from its supply pads only. The strap pitch and
-width follow from the first power figure and IR map. Where the map shows a hot spot over the 22 one-cycle
-loops (16 offset accumulators and six NCOs), those loops are fenced under a denser strap pitch at lower local
-cell density, and clock buffers are kept off the hot spot.
+clock buffers becomes 1.2%, or 13.0 mV. Sign-off feeds each net from its supply pads only and leaves the
+current of the pads themselves out.
+
+Drop in run F
+~~~~~~~~~~~~~
+
+Under the virus test, sign-off run F measures 60.0 mW at the slow corner, with 24.8 mW in the pads and 8.6 mW
+in the clock. The pads are left out, so the grid carries 35.3 mW, the clock included, or 32.7 mA on each rail.
+The worst drop per rail in run F is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 19 19 18
+
+   * - rail
+     - worst cell, um
+     - at the virus current
+     - at 1.25 times
+     - limit at 1.25 times
+   * - VDD
+     - ``_044733_`` at (1454.81, 1447.30)
+     - 2.12 mV, 0.20%
+     - 2.65 mV, 0.245%
+     - 21.6 mV, 2%
+   * - VSS
+     - ``_058743_`` at (1316.01, 1769.31)
+     - 1.83 mV, 0.17%
+     - 2.28 mV, 0.21%
+     - 21.6 mV, 2%
+
+The voltage files of sign-off give the voltage at the Metal1 pin of each cell only. We therefore split the drop
+along the path to each worst cell, reading the map at three places:
+
+- the cells below the via stacks at both ends of the strap that feeds the worst cell, where it meets the ring
+  (the mean of the two ends is taken),
+- the cells below the via stack that feeds the rail of the worst cell,
+- the worst cell itself.
+
+A cell below a stack sits lower than its strap by the drop in the stack, which is the current of the stack
+(from the current files) times its resistance. The kit gives 6.4 ohm for a stack, with arrays of 14 cuts at
+20 ohm on Via1 to Via4 and six TopVia1 cuts at 4 ohm. Over about 1,500 pairs of neighbouring rails below one
+strap, the map fits 5.4 ohm on VDD and 6.0 ohm on VSS, and we use these. The split in run F is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - part
+     - VDD uV
+     - VSS uV
+     - share
+   * - pads and core ring, up to the ends of the strap
+     - 1,689
+     - 1,389
+     - 80% and 76%
+   * - TopMetal straps
+     - 230
+     - 241
+     - 11% and 13%
+   * - via stack down to Metal1
+     - 165
+     - 174
+     - 8% and 10%
+   * - Metal1 rail
+     - 32
+     - 22
+     - 2% and 1%
+   * - worst cell
+     - 2,116
+     - 1,826
+     -
+
+Three quarters of the drop arise before the current reaches a strap, in the rails of the pad ring and along
+the core ring. The cells on the west core edge at mid height already sit about 1 mV below VDD. Straps, stacks
+and rails together take 0.43 mV on VDD and 0.44 mV on VSS. The worst VDD cell stands at mid height against the
+west edge of the pattern SRAMs, at the end of a rail that the SRAMs cut, 67 um past its last stack. The worst
+VSS cell stands among the offset accumulators.
+
+Note that the VSS map steps by 0.17 mV at x = 1318 um on the rail of the worst VSS cell. There the network of
+the analysis has no link along the rail and bridges the gap only through the pin shape of a cell. The drawn
+rail is continuous, so the worst VSS figure is somewhat pessimistic. The split above is taken on the west side
+of the step, from which the worst cell is fed.
+
+Clock buffers and loops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst clock buffer in run F is ``clkbuf_4_0__f__000786_`` (``sg13g2_inv_16``) at (1245.60, 1447.74) um,
+near the middle of the die between the middle capture SRAMs and the pattern SRAMs. It sees 2.12 mV on VDD and
+1.80 mV on VSS, 3.9 mV together, against 13.0 mV at the virus current. At 1.25 times this is 4.9 mV against
+16.2 mV. No cell on the chip sees more.
+
+The 22 one-cycle loops (16 offset accumulators and six NCOs) show no hot spot. In run F their registers see at
+most 3.88 mV in the offset accumulators and 3.72 mV in the NCOs, VDD and VSS added, within 0.04 mV of the worst
+cell on the chip. The drop follows the distance from the pads. It is highest in the middle of the core and just
+north-east of it, where the offset accumulators stand, as the drop maps in ``runs/`` show. The loops are
+therefore not fenced, the strap pitch stays uniform and no clock buffer is moved.
+
+Routing cost of the stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stack lands a 6 um wide array on Metal2, Metal3 and Metal4 at each rail of its net, which cuts the vertical
+Metal2 and Metal4 tracks below a TopMetal1 strap every 7.56 um. We compared the usage that global routing
+stores for each 7.2 um gcell in run F, read from the global route database with ``scripts/route_usage.tcl``.
+The usage counts wires, blockages and the tracks that the layer adjustments hold back (65% of Metal2, 50% of
+Metal3 and 15% of Metal4). The region of a loop is the box around its registers, and gcells that touch an
+SRAM are left out. The share of tracks in use in run F is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - region
+     - gcells
+     - Metal2
+     - Metal3
+     - Metal4
+   * - 16 offset accumulators
+     - 4,197
+     - 83.0%
+     - 68.1%
+     - 49.2%
+   * - six NCOs
+     - 6,828
+     - 84.8%
+     - 72.8%
+     - 56.5%
+   * - all 22 loops
+     - 10,663
+     - 84.2%
+     - 71.1%
+     - 54.0%
+   * - core
+     - 48,597
+     - 82.4%
+     - 67.5%
+     - 50.2%
+   * - core, columns below a TopMetal1 strap
+     - 15,675
+     - 91.4%
+     - 68.0%
+     - 72.7%
+   * - core, columns between the straps
+     - 32,922
+     - 78.1%
+     - 67.2%
+     - 39.5%
+
+The stacks take about 4.3 points of the Metal2 tracks in the core and 10.7 points of the Metal4 tracks, and
+almost none of Metal3. The loops use each layer 2 to 4 points more than the core as a whole. A third of their
+gcells lie below a strap, the same share as in the core. Global routing in run F ended with 25 gcell edges over
+their adjusted capacity, all with free tracks.
+
+Strap pitch and width
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid stays as it is. The strap width acts on the strap part alone (0.23 mV on VDD), so it stays at 6 um.
+At 0.20% against 1.6%, a sparser TopMetal pitch would still meet the budget. At 161.28 um each strap and stack
+would carry twice the current and each rail would run twice as far between stacks. The strap and stack parts
+would double and the rail part would grow fourfold. By this scaling, which no run has checked, the worst VDD
+drop would rise from 2.12 to about 2.6 mV (0.24%), and half the stacks would free about 2 points of the Metal2
+tracks in the core and 5 points of the Metal4 tracks. We keep the 80.64 um pitch for these reasons:
+
+- The routing does not need the tracks. The loops are only 2 to 4 points above the core average, and the gcell
+  edges that global routing fills beyond their adjusted capacity all have free tracks.
+- The largest stack in run F carries about 40 uA, or 3 uA a Via1 cut. That is a fifth of the DC limit that the
+  technology LEF of the kit gives for Via1 (0.4 mA/um2, 14 uA for a 0.19 um cut). Half as many stacks would
+  take it to two fifths, and to half at 1.25 times the virus current.
+- The Metal5 straps of an SRAM reach the grid only where a TopMetal1 strap crosses them. Each SRAM would keep
+  two or three TopMetal1 straps of each net instead of five or six. The SRAMs draw 1.85 mW together in run F,
+  so the drop would hardly change, but each SRAM would hang on fewer joins.
+- Most of the drop lies in the pads and the ring, which the pitch does not touch. If more margin is ever needed,
+  joining the core ring to the pad ring on the north and south sides too, and running the TopMetal2 straps on
+  to the west and east sides of the ring, would act on that share.
+- A new pitch means a new layout and a new sign-off of a design whose outline is frozen.
 
 Test
 ----
