@@ -28,13 +28,15 @@ module eisack_spi_host (
   // SLOW CLOCK IN A FRAME
   // With stretch set, the bench slows clk inside a frame away from its access, which saves simulated cycles.
   // clk is back at its full rate by the request edge and stays there for 60 cycles after it, so every access
-  // completes as it would at the full rate.
+  // completes as it would at the full rate. An access that must land in a given cycle sets timed, which keeps
+  // clk at its full rate from the start of its frame to the request edge.
   bit stretch = 0;
+  bit timed = 0;
   bit slow = 0;
   bit access_near = 0;
   longint fast_until = 0;
 
-  always @(posedge clk) slow <= stretch && !spi_cs_n && !access_near && cycle >= fast_until;
+  always @(posedge clk) slow <= stretch && !timed && !spi_cs_n && !access_near && cycle >= fast_until;
 
   // Miso is low whenever no read data is shifted.
   int deselected = 0;
@@ -68,6 +70,7 @@ module eisack_spi_host (
         issue_cycle = cycle;
         fast_until = cycle + 60;
         access_near = 0;
+        timed = 0;
       end
       if (i >= 32 && read_frame) begin
         if (i < 64) received = {received[30:0], spi_miso};

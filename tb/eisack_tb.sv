@@ -798,12 +798,10 @@ module eisack_tb;
   // A write whose last SPI edge falls in a given clk cycle.
   task automatic write_at(longint issue, bit [15:0] address, bit [31:0] data);
     longint lead_cycles = longint'($floor((0.3 * period_ns + 5550.0) / period_ns));
-    bit stretch = spi.stretch;
-    spi.stretch = 0;
     wait_until(issue - lead_cycles - 1);
     #(0.3 * period_ns);
+    spi.timed = 1;
     spi.write(address, data);
-    spi.stretch = stretch;
     if (spi.issue_cycle != issue) note($sformatf("write landed in cycle %0d for %0d", spi.issue_cycle, issue));
   endtask
 
@@ -816,13 +814,11 @@ module eisack_tb;
     longint whole = longint'($floor(offset));
     real part = offset - real'(whole);
     longint lead_cycles = longint'($floor((0.3 * period_ns + 2350.0) / period_ns));
-    bit stretch = spi.stretch;
-    spi.stretch = 0;
     wait_until(issue + whole - lead_cycles - 1);
     #((0.3 + part) * period_ns);
     if ($test$plusargs("debug")) note($sformatf("read_at %0d lead %0d", issue, lead_cycles));
+    spi.timed = 1;
     spi.read(address, data);
-    spi.stretch = stretch;
     if ($test$plusargs("debug")) note($sformatf("read_at issued %0d", spi.issue_cycle));
   endtask
 
@@ -1350,6 +1346,7 @@ module eisack_tb;
     bit [11:0] e3 = 12'h5A3;
     int pointer_paths[5] = '{0, 4, 5, 10, 13};
     int cleared_paths[2] = '{0, 4};
+    longint limit;
 
     watchdog_cycles = 300_000;
     source_mode = SOURCE_LOOP;
@@ -1427,17 +1424,18 @@ module eisack_tb;
     wait_tx_position(200);
     write_pointer(10, 6);
     write_pointer(10, 7);
-    wait_tx_position(200);
-    wait_tx_position(200);
-    wait_tx_position(200);
+    // The chip reads PATH_STATUS 300 cycles after the model enters LOP, so that the chip has entered it too.
+    limit = cycle + 3 * FRAME_CYCLES;
+    while (rx_model.state[12] != STATE_LOP && cycle < limit) wait_cycles(100);
+    wait_cycles(300);
     check_path(12, 0);
     if (rx_model.state[12] != STATE_LOP) fail("the STS-1 under invalid pointers did not reach LOP");
     impair(12, 0, 0);
 
-    // The STS-1 leaves LOP with a new pointer.
+    // The STS-1 leaves LOP with a new pointer, sent at its next H1.
     write_pointer(12, 5);
-    wait_tx_position(200);
-    wait_tx_position(6000);
+    limit = cycle + 2 * FRAME_CYCLES;
+    while (rx_model.state[12] != STATE_NORM && cycle < limit) wait_cycles(100);
     if (rx_model.state[12] != STATE_NORM) fail("the STS-1 did not leave LOP");
 
     // RESULTS
@@ -1528,8 +1526,9 @@ module eisack_tb;
 
   // CAPTURE
   // After alignment the chip passes a tributary's bits only from its next container start, while the bench's
-  // receiver is in frame from the first word. The channel runs therefore enable their channels one frame after
-  // alignment, when both give the same counts.
+  // receiver is in frame from the first word. The channel runs therefore enable their channels after that start,
+  // when both give the same counts. With every pointer at 0 each container starts by row 5 of the frame after
+  // alignment, and the capture run enables its channel at row 6.
   task automatic run_capture();
     bit [31:0] data;
     bit [31:0] status;
@@ -1556,7 +1555,7 @@ module eisack_tb;
     read_chip_id();
     reg_write(IRQ_ENABLE, 32'h1 << (8 + ch));
     wait_in_frame(3 * FRAME_CYCLES, "own line");
-    wait_cycles(FRAME_CYCLES);
+    wait_rx_position(6 * FRAME_CYCLES / 9);
     channel_write(ch, CH_GAINS, gains);
     channel_write(ch, CH_DECIMATION, decimation);
     channel_write(ch, CH_PRETRIGGER, pre);
@@ -1764,12 +1763,20 @@ module eisack_tb;
       channel_write(i, CH_PEAK_CLEAR, 0);
       jitter_clear[i] = spi.issue_cycle;
     end
+    // The peaks are read 1.5 frames after the start of the frame that carries the later increment.
     if (with_step) begin
-      wait_rx_position(200);
+      longint limit = cycle + 2 * FRAME_CYCLES;
       own_line.request[step_paths[0]] = ACT_INC;
       own_line.request[step_paths[1]] = ACT_INC;
+      while ((own_line.request[step_paths[0]] != ACT_NONE || own_line.request[step_paths[1]] != ACT_NONE) &&
+             cycle < limit)
+        wait_cycles(100);
+      if (own_line.request[step_paths[0]] != ACT_NONE || own_line.request[step_paths[1]] != ACT_NONE)
+        fail("the own line did not send the increments");
+      wait_until(rx_frame_start_cycle + 200 + FRAME_CYCLES + FRAME_CYCLES / 2);
+    end else begin
+      wait_cycles(FRAME_CYCLES + FRAME_CYCLES / 2);
     end
-    wait_cycles(FRAME_CYCLES + FRAME_CYCLES / 2);
     for (int i = 0; i < clean + steps; i++) read_peaks(i);
 
     // A settled loop runs at the tributary's rate, within what the proportional term adds.
@@ -2086,13 +2093,15 @@ module eisack_tb;
     longint write_cycle;
     int samples;
     int target;
-    samples = int'((cycle + 700 - reference) / 24) + 1;
+    samples = int'((cycle + 460 - reference) / 24) + 1;
     write_cycle = reference + 24 * samples;
     target = (base_address + samples) % 512;
     reg_read(capture_address(0, target), old_value);
     if (spi.issue_cycle > write_cycle - 300) fail("capture trial: the read before the write came late");
     read_at_fraction(write_cycle, offset, capture_address(0, target), data);
+    wait_until(write_cycle + 300);
     reg_read(capture_address(0, target), new_value);
+    if (spi.issue_cycle < write_cycle + 300) fail("capture trial: the read after the write came early");
     if (old_value == new_value) begin
       kind = 3;
       return;
@@ -2224,8 +2233,10 @@ module eisack_tb;
     reg_write(RX_STICKY, 32'h7);
 
     // The run straddles a transmit frame start, so the paused engine misses one. The run lasts about six
-    // SPI frames, so the checks in it come first.
-    wait_tx_position(FRAME_CYCLES - 3300);
+    // SPI frames, so the checks in it come first. It starts at once when the next frame start is 1000 to 4000
+    // cycles away, which leaves a margin on both sides of its 5100 cycles.
+    if (next_tx_frame_start() - cycle < 1000 || next_tx_frame_start() - cycle > 4000)
+      wait_tx_position(FRAME_CYCLES - 3300);
     reg_write(BIST_CONTROL, {16'h0, mask[7:0], 7'h0, 1'b1});
     start_issue = spi.issue_cycle;
     predictor.paused[0] = 1;
@@ -2284,8 +2295,11 @@ module eisack_tb;
     int model_errors;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("trace_path=%d", predictor.trace_path));
-    model_errors = self_check();
-    if (model_errors != 0) fail($sformatf("model self check, %0d errors", model_errors));
+    // The model's self check does not depend on the chip, so the spi run alone makes it.
+    if (test_name == "spi") begin
+      model_errors = self_check();
+      if (model_errors != 0) fail($sformatf("model self check, %0d errors", model_errors));
+    end
     case (test_name)
       "virus": run_virus();
       "bist": run_bist();
