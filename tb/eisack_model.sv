@@ -1319,6 +1319,7 @@ package eisack_model;
     int waited[2];
     bit [15:0] mask[2];
     bit paused[2];
+    int engine_requests[2];        // entries with an action that each engine has sent
     longint margin = 250;
     longint queued_time[PATHS][$];
     int queued_source[PATHS][$];   // 1 host, 2 pattern
@@ -1340,6 +1341,7 @@ package eisack_model;
         run[e] = 0;
         paused[e] = 0;
         mask[e] = 0;
+        engine_requests[e] = 0;
       end
     endfunction
 
@@ -1440,6 +1442,7 @@ package eisack_model;
           if (a != ACT_NONE) enqueue(p, t, 2, a, current[e][9:0]);
           else mark(p, t);
         end
+        if (a != ACT_NONE) engine_requests[e]++;
         waited[e] = 0;
         entry[e] = entry[e] == last[e] ? first[e] : entry[e] + 1;
         current[e] = entries[e][entry[e]];

@@ -2209,6 +2209,7 @@ module eisack_tb;
     bit [15:0] mask = 16'h0019;
     longint start_issue;
     longint resume;
+    longint limit;
 
     watchdog_cycles = 200_000;
     source_mode = SOURCE_LOOP;
@@ -2231,6 +2232,12 @@ module eisack_tb;
     event_paths = 16'h0071;
     events_baseline();
     reg_write(RX_STICKY, 32'h7);
+
+    // The high-order engine sends its first entry before BIST. A request that reached an AU-4 outside its mask
+    // would then show among the decisions that the run compares.
+    limit = cycle + 5 * FRAME_CYCLES;
+    while (predictor.engine_requests[0] == 0 && cycle < limit) wait_cycles(500);
+    if (predictor.engine_requests[0] == 0) fail("the high-order engine sent nothing before BIST");
 
     // The run straddles a transmit frame start, so the paused engine misses one. The run lasts about six
     // SPI frames, so the checks in it come first. It starts at once when the next frame start is 1000 to 4000
