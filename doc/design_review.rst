@@ -99,8 +99,9 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - A cycle budget per run, shared acquisition, and the simulator's rate measured on the first RTL.
      - each run's cycles and time in ``tb/README.rst``
-     - miss: the runs took 44.5 s together in sign-off run F, beside the rule decks, and 39.7 s in the bench
-       check on commit ``dbcb64a`` at a load of 16 on 15 cores
+     - miss: the runs take 920,197 cycles, 2% fewer than in run F, and 38.3 s in the bench check on commit
+       ``063a103`` at a load of 9 on 15 cores, but up to 42 s under heavy load
+       (``runs/2026-12-21_bench_time.rst``)
    * - R12
      - The 30 mA output pad's Liberty limit is 2.63 pF at the slow corner, below the 10 pF board load.
      - minor
