@@ -2,64 +2,93 @@ Eisack-PJA integration notes
 ============================
 
 Eisack-PJA is delivered as a complete die: a 61-pad ring with bond pads, the seal ring and metal fill, signed
-off flat in sign-off run F. These notes are for the package, board and test engineers who take it from there.
-The pins and registers are specified in the interface (`Eisack-PJA interface`), and the pad order, outline and
-power grid in the specification (`Eisack-PJA specification`, Floorplan).
+off flat. These notes are for the package, board and test engineers who take it from there. The pins and
+registers are specified in the interface (`Eisack-PJA interface`), and the pad order, outline and power grid
+in the specification (`Eisack-PJA specification`, Floorplan).
 
-Hand-off views
---------------
+Hand-off package
+----------------
 
-``make handoff`` writes the views into ``build/eisack/handoff``. Every view is taken from the final routed
-database of the same build.
+``make signoff`` builds the package into ``build/eisack/handoff``. The views and the tester files come from
+the final routed database of the build. The IR and timing reports are read from the reports of the sign-off
+run in the same make call (``make handoff_reports``), not timed again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - file
-     - contents
+     - contents, and what the integrator does with it
    * - ``eisack.gds``
-     - the die with seal ring and fill, the kit's cells by reference
+     - the die with seal ring and fill, the kit's cells by reference. Goes to the mask shop.
    * - ``eisack.lef``
-     - abstract of the die: outline, bond pad pins and obstructions
+     - abstract of the die: outline, bond pad pins and obstructions. Places the die in a package or a
+       multi-die floorplan.
    * - ``eisack.v``
-     - final netlist, scan chains, clock tree and repair buffers included
+     - final netlist, scan chains, clock and reset trees and repair buffers included. Board-level
+       simulation and netlist checks.
    * - ``eisack_slow.lib``, ``eisack_typ.lib``, ``eisack_fast.lib``
-     - timing model per corner, written in the functional mode with the board loads
+     - timing model per corner, in the functional mode with the board loads. Timing of the board or of a
+       system around the die.
    * - ``eisack_slow.spef``, ``eisack_typ.spef``, ``eisack_fast.spef``
-     - extracted parasitics per corner
+     - extracted parasitics per corner, for timing the netlist again
    * - ``eisack_func.sdc``, ``eisack_bist.sdc``, ``eisack_shift.sdc``
      - constraints per mode, as read after the clock tree
+   * - ``eisack_pad_order.csv``
+     - every pad with its side, instance, net, pad cell and bond pad centre in um, counted counter-clockwise
+       from the south-west corner. The bonding diagram and the package pin-out follow it.
+   * - ``eisack_scan_chains.txt``
+     - each scan chain's ports, length, latency, first and last flop
+   * - ``eisack_scan_vectors.txt``
+     - the chain flush test as tester cycles, for the production tester
+   * - ``eisack_bist_sequence.txt``
+     - the SPI frames that run and read the memory BIST, for the tester or a board controller
+   * - ``eisack_ir.txt``, ``eisack_ir_split.txt``
+     - static drop per rail at the virus current and at 1.25 times it, the current of each supply pad, the
+       worst points and clock cells, and how the drop divides between ring, straps, stacks and rails
+   * - ``eisack_vdd_drop.png``, ``eisack_vss_drop.png``
+     - maps of the static drop at the virus current, with the SRAMs, the 22 one-cycle loops and the supply
+       pads marked
+   * - ``eisack_timing.txt``
+     - worst and total negative slack of setup, hold, recovery and removal in every mode and corner, and the
+       slack of each port budget by interface
+   * - ``eisack_timing_paths.txt``
+     - the three worst paths of each check in every mode and corner, as sign-off reported them
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+The pad order is written from the final DEF, and the build fails if any pad differs in side or place from the
+specification's Pads table. The scan files are written by the scan shift simulation of the final netlist and
+only once every strobe has matched. The BIST sequence is the one that the BIST replay simulation of the final
+netlist runs.
 
 Supplies and power
 ------------------
 
 - The core runs at 1.2 V from five VDD and five VSS pads, one or more on each side. The I/O ring runs at 3.3 V
   from four IOVDD and four IOVSS pads.
-- Under the power virus the chip draws 60.0 mW at the slow corner, 24.8 mW of it in the pad cells and 8.6 mW
-  in the clock tree (run F).
-- The worst static drop at the virus current is 2.12 mV on VDD and 1.83 mV on VSS, fed from the core supply
-  pads alone. The package must therefore hold the drop between the board and the pads. The drop on the I/O
-  supplies was not analysed, since they feed no core cell.
+- The east and west core supply pads carry most of the current, since the core ring joins the pad ring on
+  those sides (``eisack_ir.txt`` gives the current of each pad).
+- The static drop is signed off with the grid fed from the core supply pads alone. The package must hold the
+  drop between the board and the pads. The drop on the I/O supplies was not analysed, since they feed no
+  core cell.
 
 Board timing
 ------------
 
 The board must meet the port budgets of the specification (Port budgets). The transmit outputs are signed off
 into 10 pF, and the other outputs into the board loads of ``constraints/board.sdc``. The board captures
-``tx_data`` on the rising edge of ``tx_clk`` (interface, Ports).
+``tx_data`` on the rising edge of ``tx_clk`` (interface, Ports). ``eisack_timing.txt`` gives the slack left in
+each budget.
 
 Scan test
 ---------
 
-The chip has 16 scan chains, chain ``i`` from ``rx_data[i]`` to ``tx_data[i]``, all on ``clk``. The chain
-lengths in the final netlist of run F are 658 and 659 flops. Chain 8 holds the 32 flops of the SPI output
-register, which take the falling edge, so its first bit appears after 657 shift cycles instead of 658. No
-chain inverts its data.
+The chip has 16 scan chains, chain ``i`` from ``rx_data[i]`` to ``tx_data[i]``, all on ``clk``, of 658 and
+659 flops. Chain 8 holds the 32 flops of the SPI output register, which take the falling edge, so its first
+bit appears after 657 shift cycles instead of 658. No chain inverts its data.
 
-A shift is run as follows, as in the project's scan shift simulation of the final netlist:
+A shift is run as follows:
 
 #. Hold ``test_mode`` high for the whole test. This puts the ``rx_clk`` and ``spi_sclk`` domains on ``clk``
    and lets ``rst_n`` drive every flop reset directly, so ``rst_n`` must be high while shifting and
@@ -69,6 +98,32 @@ A shift is run as follows, as in the project's scan shift simulation of the fina
    pad, and strobe ``tx_data`` within the last 10 ns before the next rising edge. ``rx_clk``, ``spi_sclk``,
    ``spi_cs_n`` and ``spi_mosi`` are not used by the chains.
 #. After 659 cycles every chain is loaded. Bits then leave each chain in the order they entered.
+
+``eisack_scan_vectors.txt`` is a flush test of all 16 chains at once, one line per tester cycle of 50 ns. A
+line gives the levels of ``test_mode``, ``scan_en`` and ``rst_n``, whether ``clk`` is pulsed, the word driven
+on ``rx_data``, and the word expected on ``tx_data`` with a mask of the compared bits. The header of the file
+explains the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time in the cycle
+   * - ``clk`` rises, when pulsed
+     - 0 ns
+   * - inputs change
+     - 8 ns
+   * - ``clk`` falls
+     - 25 ns
+   * - ``tx_data`` is strobed
+     - 45 ns
+
+Each chain receives eight ones, its own number and its complement in four bits each, and then 0011 over 660
+bits, which is longer than any chain. Every bit is compared once as it leaves its chain, which gives 676
+strobes per chain in 1,337 cycles. The marker catches a chain that is longer or shorter than traced, even by
+a multiple of four, and a chain that delivers another chain's bits. The first cycles of each chain are
+masked, because its flops start unknown. With the scan input of one flop of chain 2 left open, the same file
+fails on chain 2 alone.
 
 The capture cycle with ``scan_en`` low and ``test_mode`` high is not a signed-off mode. The functional paths
 are timed at 116.64 MHz in the functional mode, but in capture the receive and SPI registers run on ``clk``
@@ -81,12 +136,50 @@ Memory BIST
 The eight SRAMs are tested by a March C- engine that is run and read over SPI (interface, Memory BIST):
 
 #. Write ``BIST_CONTROL`` with the memory mask in bits 15 to 8 and bit 0 set. Mask ``0xFF`` selects all eight.
-#. Wait for bit 1 (done) of ``BIST_STATUS``, or for bit 4 of ``IRQ_STATUS``.
-   A run over the 512-word memories takes about 5,200 ``clk`` cycles (45 us).
+#. Wait for bit 1 (done) of ``BIST_STATUS``, or for bit 4 of ``IRQ_STATUS``. A run over the 512-word memories
+   takes about 5,200 ``clk`` cycles (45 us).
 #. Read ``BIST_STATUS``. Bits 15 to 8 give a fail bit per memory, and bits 28 to 16 the first failing memory
    and address. ``BIST_CYCLES`` gives the length of the run.
 
 The test overwrites the pattern and capture memories, so the pattern memories must be written again
-afterwards. In gate simulation of the final netlist the test passes on all eight memories (run F). The
-faulty-memory bench runs on the RTL with a stuck bit in one capture memory and, in a second case, in one
-pattern memory, and finds each in the right memory at the right address.
+afterwards.
+
+``eisack_bist_sequence.txt`` holds these steps as SPI frames. Each line gives the command, address, write
+data, expected read data and mask of one frame, and the wait in ``clk`` cycles before the next. The header
+gives the reset, the clocks and the SPI timing (mode 0 at 10 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - access
+     - expected read, under its mask
+   * - 0
+     - read ``CHIP_ID``
+     - ``0x5A010006``
+   * - 1
+     - read ``BIST_STATUS``
+     - ``0x00000000`` (idle)
+   * - 2
+     - write ``BIST_CONTROL`` with ``0x0000FF01``
+     - \-
+   * - 3
+     - read ``BIST_STATUS``
+     - busy set and done clear (mask ``0x3``)
+   * - 4
+     - read ``BIST_STATUS``
+     - ``0x00000002`` (done, no fail bit)
+   * - 5
+     - read ``BIST_CYCLES``
+     - 5,120 to 5,183 (mask ``0xFFFFFFC0``)
+   * - 6
+     - read ``IRQ_STATUS``
+     - bit 4 set (mask ``0x10``)
+
+The done bit is not polled. After frame 3 the sequence waits a fixed 8,000 ``clk`` cycles (68.6 us), about 1.5
+times the run, so a tester can replay it without a branch. The wait is a margin chosen here, not derived
+from the netlist. With the faulty-memory models and bit 17 of address 300 stuck at 1 in the capture memory of
+channel 3, frame 4 reads ``0x0B2C2002`` (fail bit 5, address 300, memory 5) and the replay fails on that read.
+
+Both the scan and the BIST replays run in the simulator without timing. The edge times of the files agree
+with the integration notes, and static timing of the shift, func and bist modes covers the delays.

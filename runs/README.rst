@@ -139,3 +139,33 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.1%
      - ``2026-12-21_signoff_pass.rst``
+   * - partial run, slack and electrical, on the layout of the ECO stage
+     - ``3f13b95``
+     - sign-off slack and electrical
+     - +0.802
+     - 0.00
+     - +0.116
+     - \-
+     - \-
+     - 56.4%
+     - ``2026-12-21_eco_hold_reset.rst``
+   * - partial run, layout checks, on the same layout
+     - ``3f13b95``
+     - sign-off layout, grid, power, IR, DRC and LVS groups
+     - \-
+     - \-
+     - \-
+     - \-
+     - see record
+     - 56.4%
+     - ``2026-12-21_release.rst``
+   * - partial run, bench and mutants
+     - ``063a103``
+     - sign-off bench, coverage and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-21_release.rst``
