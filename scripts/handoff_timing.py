@@ -76,10 +76,12 @@ def read_paths(path, late):
             fail(f"{path}: path not understood: {block.strip()[:80]}")
         if (path_type[1] == "max") != late:
             fail(f"{path}: a {path_type[1]} path in a {'setup' if late else 'hold'} report")
+        # A path that a maximum delay bounds names no check at its endpoint, so a reset pin is known by the
+        # library's recovery or removal time in the path.
         check = endpoint[1]
-        if "recovery check" in check:
+        if "recovery check" in check or re.search(r"library recovery time$", block, re.M):
             kind = "recovery"
-        elif "removal check" in check:
+        elif "removal check" in check or re.search(r"library removal time$", block, re.M):
             kind = "removal"
         else:
             kind = "setup" if late else "hold"
