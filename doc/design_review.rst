@@ -25,7 +25,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
        the NCO phase less a nominal phase, so the loop count stays at 22.
      - ``test=jitter``: a clean tributary near zero in both bands, and the wide-band step of one pointer
        adjustment
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R2
      - A 512-sample record covered 105 us, while adjustments are 500 us apart, and reading it over SPI took
        3 ms, during which it was rewritten about 30 times.
@@ -33,14 +33,14 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - Decimation, a trigger on the path's pointer events with a pre-trigger count, a one-shot stop with a
        done flag and a readable write address.
      - ``test=capture``: a triggered one-shot record read back whole and equal to the model
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R3
      - A deserializer 3 bits off the byte boundary never shows ``0xF6F6``, so alignment at byte offsets
        stays in LOF.
      - serious
      - The aligner searches all 16 bit offsets of the word.
      - ``test=align``: every offset, and a bit slip in mid-traffic
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R4
      - In mode 0 the first read bit leaves 50 ns after the last address bit, while the synchronizer, bus and
        SRAM read take 60 to 86 ns. A request toggle under the select reset would also issue a frame twice.
@@ -49,7 +49,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
        outside the select reset.
      - ``test=spi``: reads at 10 MHz at every synchronizer phase, and ``test=bist_traffic``: capture memory
        reads against its writes
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R5
      - The size table gave 31.1k cells at five channels and 34.7k at six, and "nearest to 32,000" chose five,
        losing an SRAM and a loop.
@@ -70,7 +70,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - serious
      - Each memory is marched at its own depth.
      - ``test=bist`` on all memories, and the faulty-memory bench in ``tests/bist_fault``
-     - passes in sign-off run F, and on the final netlist; the faulty-memory bench passes in CI
+     - passes in sign-off run G, and on the final netlist; the faulty-memory bench passes in CI
    * - R8
      - A wrapper that delays the BIST enable swallows the first March write, and a capture write in the guard
        cycle is lost.
@@ -78,14 +78,14 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - The BIST engine owns the mode change: busy, two idle cycles, enable, run, and the reverse.
        Users pause, and host accesses to a busy memory complete at once (see S4).
      - ``test=bist_traffic``
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R9
      - A transmit soft reset at divider count 1 brought the next ``tx_clk`` edge 17.15 ns after the last, a
        58 MHz clock for the board.
      - serious
      - The divider and launch phase take the chip reset only. The soft reset sends zero words.
      - ``test=resets``, with assertions on every ``tx_clk`` period and launch cycle in every run
-     - passes in sign-off run F on the RTL, and in gate simulation of the final netlist
+     - passes in sign-off run G on the RTL, and in gate simulation of the final netlist
    * - R10
      - With ``rx_clk`` stopped the FIFO stays empty, no frame check falls due, LOF never asserts, and the
        NCOs wind up.
@@ -93,7 +93,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - An ``rx_clk`` activity monitor (LOS), a time-based LOF timer, and a channel hold on LOS, OOF, LOF,
        AIS or LOP.
      - ``test=align``, which stops ``rx_clk`` in mid-traffic, and ``test=resets`` for the receive soft reset
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R11
      - About 720k cycles of simulation had no budget against the 40-second limit.
      - serious
@@ -107,26 +107,26 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - minor
      - The load stays 10 pF. The pads' outside pins are listed as macro pins and held to their tables (30 pF).
      - ``signoff/eisack.toml``, timing electrical check
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R13
      - The SRAM inputs need 0.85 to 0.92 ns of hold at the slow corner, against about 0.4 ns of flop
        clock-to-output.
      - minor
      - Unused masks are tied, and hold buffers along the SRAM pin edges are budgeted.
      - hold at both corners after the clock tree
-     - hold met at all corners in sign-off run F
+     - hold met at all corners in sign-off run G
    * - R14
      - An offset of all ones overflows every cycle, far beyond the legal justification rate.
      - minor
      - Offsets are limited to 73644, one request every four frames, which is the full offset.
      - ``test=pointers``, ``test=virus``
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - R15
      - The bit count per word was sized for 16 bits, while a tributary gets at most one byte of a word.
      - minor
      - Counts are 0 to 8.
      - ``test=pointers``
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - S1
      - On a line 0.1 ppm faster than ``clk / 3``, words arriving after two cycles instead of three stepped the
        gapped phase against a ``clk``-timed NCO, and about 0.3 UI of false wide-band jitter was read.
@@ -134,7 +134,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - The NCO and the nominal phase step once per received word, and a sample is taken every eight words,
        so the channel works in line time.
      - ``test=jitter``, on a line 0.9 ppm off ``clk / 3``
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - S2
      - After a 1 ms loss, the held NCO had advanced 44,736 UI past the still gapped phase, so the loop
        restarted with a huge error and the peaks recorded the transient.
@@ -142,7 +142,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - When a hold ends, the gapped phase is preset to the NCO phase and the integrator kept. Peaks and
        capture stay paused for ``CH_SETTLE`` samples.
      - ``test=align``, holds and their recovery
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - S3
      - Offset and pattern requests on one path could come two frames apart, which is illegal, and the three
        units could each resolve them differently.
@@ -150,7 +150,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - One arbiter per path with a four-frame spacing, fixed priority, cancellation of opposite requests,
        one pending request per source and a sticky flag for dropped requests.
      - ``test=pointers``
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - S4
      - A host read of a memory under BIST was stalled, but SPI has a fixed dummy byte and no wait, so old data
        was shifted out and the next frame could be lost.
@@ -158,7 +158,7 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - The register bus is never stalled. An access to a busy memory completes at once with read data zero,
        writes ignored and a sticky flag. BIST status stays readable.
      - ``test=bist_traffic``
-     - passes in sign-off run F
+     - passes in sign-off run G
    * - S5
      - The power workload included acquisition, when the channels are held and capture is paused, so the
        measured current was about 18% below the virus current.
@@ -166,4 +166,4 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - The virus run prints the time from which every channel captures, and sign-off records power activity
        from then on. The run fails if a channel stops capturing.
      - ``test=virus`` and the power window in ``signoff/eisack.toml``
-     - passes in sign-off run F, whose power check used the window
+     - passes in sign-off run G, whose power check used the window

@@ -73,7 +73,7 @@ loops show no hot spot of their own: their registers see within 0.04 mV of the w
    :width: 300
    :alt: static drop on VSS at the virus current
 
-The pictures are the drop maps of the partial run on the release layout.
+The pictures are the drop maps of the partial run on the release layout, which run G's equal.
 
 Decision
 --------

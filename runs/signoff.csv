@@ -3,17 +3,17 @@ eisack,bench_capture_all_ns,1.24409e+06
 eisack,bench_cycles,94694
 eisack,bench_rx_cycles_per_word,3
 eisack,bench_tx_cycles_per_word,3
-eisack,cell_area_um2,1.16234e+06
+eisack,cell_area_um2,1.16409e+06
 eisack,core_area_um2,3.10024e+06
 eisack,die_area_um2,6.19077e+06
 eisack,excepted_endpoints,872
 eisack,exceptions,16
-eisack,hold_slack_ns,0.022074
+eisack,hold_slack_ns,0.116495
 eisack,max_delays_ns,8.5734
 eisack,multicycles,4
 eisack,period_ns,8.5734
-eisack,power_mw,60.0223
-eisack,setup_slack_ns,0.794362
+eisack,power_mw,60.093
+eisack,setup_slack_ns,0.802296
 eisack,synth_cells,53894
 eisack,timed_endpoints,65397
-eisack,wire_length_um,3.30296e+06
+eisack,wire_length_um,3.31132e+06
