@@ -456,6 +456,23 @@ Crossings:
 ``rx_clk`` domains. In test mode the synchronizers are bypassed and the ``rx_clk`` and ``spi_sclk`` domains run on
 ``clk`` through clock multiplexers.
 
+Each synchronized reset reaches its flops through a buffer tree built from the placement: groups of up to
+eight loads by place, a buffer at each group's centre, and the buffers grouped the same way up to one root
+behind the bypass multiplexer. Timing repair leaves the tree alone, and the nets between its buffers are
+routed at twice the usual spacing. The ``clk`` tree has five levels for 10,028 loads. In run G it arrives 1.8
+to 2.4 ns after the multiplexer at the slow corner, which leaves 4.3 ns of recovery slack, and its spread of
+0.6 ns costs recovery slack alone.
+
+Timing closure
+--------------
+
+Every stage of the flow times the ``func``, ``bist`` and ``shift`` modes at the slow and the fast corner
+together, and every repair works on all six at once. Setup is repaired to zero slack and hold to a margin of
+100 ps, after the clock tree, on the global routes, and once more on the extracted wires of the routed chip
+in an ECO stage. The last repair is needed because detailed routing took the fast-corner hold of run F from
+the margin down to +29 ps. In run G the ECO added 748 hold buffers and resized 48 cells, and sign-off read
++0.116 ns of hold at the fast corner in every mode.
+
 Port budgets
 ------------
 

@@ -75,7 +75,7 @@ In the ECO, hold repair reported 9 endpoints with violations and changed these c
 
 ::
 
-  [INFO RSZ-0132] Resized 41 instances.
+  [INFO RSZ-0132] Resized 48 instances.
   [INFO RSZ-0032] Inserted 748 hold buffers.
   ECO: 791 cells new or resized, 1498 nets routed again
   ECO detailed route: 0 violations left
