@@ -46,7 +46,28 @@ endpoints, but their path report names no check at the endpoint, so the script t
 was seen only now because these paths became the worst recovery paths once the reset tree had raised the
 others. Commit ``eeaf6e1`` reads them by the library's recovery time in the path. With that script the IR and
 timing reports and the drop maps were written from run G's sign-off folder, without running anything again.
-Commit ``eeaf6e1`` and the documents after it are release 1.0, and its own release run repeats run G.
+Commit ``2c95c34``, which holds that script and the record of run G, is release 1.0.
+
+Run H
+-----
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again from a fresh clone of commit ``2c95c34``, beside the locked
+limits. It took 105 minutes. The flow's final DEF equals that of run G line for line, every figure of the
+sign-off report is the same but the bench time (38.9 s against 41.0 s), and this time the make call ended with the whole hand-off package.
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS eisack: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS worst clock tree cell clkbuf_leaf_3__000786_ at 4.0 mV
+  BIST REPLAY PASS: 7 frames, 6 reads as expected
+  SCAN SHIFT PASS: every strobe of 1337 cycles matches on 16 chains
+  9 modes and corners read, summary in build/eisack/handoff/eisack_timing.txt, 108 paths in ...
+  sha256 d97a152dd7a178fd802df2bb9914a76c97e02e4107e3f488c279c01281b99e08  eisack.gds
+
+``runs/signoff.csv`` is run H's.
 
 Figures
 -------
@@ -97,15 +118,13 @@ Figures
 Hand-off package
 ----------------
 
-``build/eisack/handoff`` of run G holds ``eisack.gds``, ``eisack.lef``, ``eisack.v``, the Liberty and SPEF of
+``build/eisack/handoff`` of run H holds ``eisack.gds``, ``eisack.lef``, ``eisack.v``, the Liberty and SPEF of
 the slow, typical and fast corners, the SDC of ``func``, ``bist`` and ``shift``, ``eisack_pad_order.csv``,
-``eisack_scan_chains.txt``, ``eisack_scan_vectors.txt``, ``eisack_bist_sequence.txt``, and, written
-afterwards from the same sign-off folder, ``eisack_ir.txt``, ``eisack_ir_split.txt``, the two drop maps,
+``eisack_scan_chains.txt``, ``eisack_scan_vectors.txt``, ``eisack_bist_sequence.txt``, ``eisack_ir.txt``, ``eisack_ir_split.txt``, the two drop maps,
 ``eisack_timing.txt`` and ``eisack_timing_paths.txt``.
 
-::
-
-  sha256 65a36e1e5c432591fa7e1e0c27bef52a2cc0308e824921d1cdc64de66ad5d474  eisack.gds
+The GDS of run H has the checksum above. Run G's differs (sha256 ``65a36e1e...d474``). The two streams were
+not compared shape by shape.
 
 Partial runs before run G
 -------------------------

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
-``make signoff SIGNOFF_FLAGS=--record`` (run G). One row per run that decided something. Figures are from
+``make signoff SIGNOFF_FLAGS=--record`` (run H). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -172,6 +172,16 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
    * - sign-off run G, ``make signoff`` of release commit ``2802205`` from a clean checkout, ``SIGNOFF PASS``
      - ``2802205``
      - whole sign-off run and own checks; the hand-off timing summary stopped
+     - +0.802
+     - 0.00
+     - +0.116
+     - 17 edges, all with free tracks
+     - 0
+     - 56.2%
+     - ``2026-12-21_release.rst``
+   * - sign-off run H, release 1.0, ``make signoff`` from a clean checkout, ``SIGNOFF PASS``
+     - ``2c95c34``
+     - whole sign-off run, own checks and hand-off package
      - +0.802
      - 0.00
      - +0.116
