@@ -88,6 +88,14 @@ bist_fault:
 	@mkdir -p $(LOG_DIR)
 	BUILD=$(RESULTS_DIR)/bist_fault tests/bist_fault/run.sh 2>&1 | tee $(LOG_DIR)/bist_fault.log
 
+# ARRAY INDICES
+# Four reads of 12-entry arrays that synthesis reports as possibly past the end, checked in every bench run
+# by binds that sign-off's bench may not hold, after each check is seen to stop a run on stubs.
+.PHONY: index_checks
+index_checks:
+	@mkdir -p $(LOG_DIR)
+	BUILD=$(RESULTS_DIR)/index_checks tests/cases/index_checks/run.sh 2>&1 | tee $(LOG_DIR)/index_checks.log
+
 # FUNCTION
 # The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
 # empties its folder first. Coverage joins them from the RTL freeze on.
@@ -101,7 +109,8 @@ function:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := function global_place equiv equiv_fails early detail_place check_floorplan check_floorplan_fails \
-  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails bist_fault pad_order_fails ir_split_fails
+  reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails bist_fault pad_order_fails ir_split_fails \
+  index_checks
 
 .PHONY: ci
 ci:
