@@ -96,6 +96,14 @@ index_checks:
 	@mkdir -p $(LOG_DIR)
 	BUILD=$(RESULTS_DIR)/index_checks tests/cases/index_checks/run.sh 2>&1 | tee $(LOG_DIR)/index_checks.log
 
+# RECEIVER GLITCH
+# The glitch that the reset and test-control pins tolerate, simulated on the kit's cell netlists at the slow
+# and fast corners, for the specification's noise target. It runs outside CI, in about four minutes.
+.PHONY: receiver_glitch
+receiver_glitch:
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/receiver_glitch.py $(RESULTS_DIR)/receiver_glitch -j 4 2>&1 | tee $(LOG_DIR)/receiver_glitch.log
+
 # FUNCTION
 # The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
 # empties its folder first. Coverage joins them from the RTL freeze on.
