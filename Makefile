@@ -8,6 +8,11 @@ export DESIGN_NAME := eisack
 export RESULTS_DIR := build/$(DESIGN_NAME)
 LOG_DIR := $(RESULTS_DIR)/logs
 
+# The routed layout that the GDS, the hand-off views and the own checks read: the chip's own, or that of an
+# ECO on it, which make signoff chooses.
+LAYOUT_DIR ?= $(RESULTS_DIR)
+SIGNOFF_NAME ?= $(DESIGN_NAME)
+
 include tools/tools.mk
 export SYNTH_THREADS PNR_THREADS
 
@@ -114,7 +119,7 @@ check_floorplan: $(RESULTS_DIR)/detail_place.odb
 
 # The same rules on the routed chip, with the utilization of the final layout.
 .PHONY: check_routed
-check_routed: $(RESULTS_DIR)/final.def
+check_routed: $(LAYOUT_DIR)/final.def
 	CHECK_ROUTED=1 CHECK_DEF=$< $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_routed.log
 
 # The rules must reject a layout with an SRAM turned by 90 degrees.
@@ -131,25 +136,26 @@ export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_io/
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(name).gds)
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
-  $(RESULTS_DIR)/final.def)
+  $(LAYOUT_DIR)/final.def)
 
 .PHONY: gds
-gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
+gds: $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 
-$(RESULTS_DIR)/gds.stamp: $(RESULTS_DIR)/final.def flow/gds.py flow/fill.py $(GDS_FILES) $(TECH_LEF) $(SC_LEF) \
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.def flow/gds.py flow/fill.py $(GDS_FILES) $(TECH_LEF) $(SC_LEF) \
   $(ADDITIONAL_LEFS) FORCE
 	$(stamp)
 
-$(RESULTS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/gds.stamp
-	$(LAYOUT_EDITOR_RUN) -r flow/gds.py -rd output=$(RESULTS_DIR)/streamed.gds 2>&1 | tee $(LOG_DIR)/gds.log
-	$(LAYOUT_EDITOR_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS_DIR)/streamed.gds \
-	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(RESULTS_DIR)/sealed.gds 2>&1 | \
-	  tee -a $(LOG_DIR)/gds.log
-	$(LAYOUT_EDITOR_RUN) -r flow/fill.py -rd input=$(RESULTS_DIR)/sealed.gds -rd output=$@ 2>&1 | tee -a $(LOG_DIR)/gds.log
+$(LAYOUT_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/gds.stamp
+	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_EDITOR_RUN) -r flow/gds.py -rd output=$(LAYOUT_DIR)/streamed.gds 2>&1 | \
+	  tee $(LOG_DIR)/gds_$(notdir $(LAYOUT_DIR)).log
+	$(LAYOUT_EDITOR_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(LAYOUT_DIR)/streamed.gds \
+	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(LAYOUT_DIR)/sealed.gds 2>&1 | \
+	  tee -a $(LOG_DIR)/gds_$(notdir $(LAYOUT_DIR)).log
+	$(LAYOUT_EDITOR_RUN) -r flow/fill.py -rd input=$(LAYOUT_DIR)/sealed.gds -rd output=$@ 2>&1 | tee -a $(LOG_DIR)/gds_$(notdir $(LAYOUT_DIR)).log
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session of their own, with that corner's libraries alone.
-export HANDOFF_DIR := $(RESULTS_DIR)/handoff
+export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 CORNER_NAMES := slow typ fast
 MODE_NAMES := func bist shift
 HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
@@ -159,36 +165,36 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME)
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/final.v
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb flow/abstract.tcl
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract.log
+	RESULTS_DIR=$(LAYOUT_DIR) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract.log
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef &: $(RESULTS_DIR)/final.odb flow/timing_model.tcl \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef &: $(LAYOUT_DIR)/final.odb flow/timing_model.tcl \
   constraints/func.sdc constraints/board.sdc
 	@mkdir -p $(@D)
-	CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/timing_model_$*.log
+	RESULTS_DIR=$(LAYOUT_DIR) CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/timing_model_$*.log
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef flow/mode_constraints.tcl $(SDC_FILES)
-	MODE=$* $(PNR_RUN) flow/mode_constraints.tcl 2>&1 | tee $(LOG_DIR)/mode_constraints_$*.log
+	RESULTS_DIR=$(LAYOUT_DIR) MODE=$* $(PNR_RUN) flow/mode_constraints.tcl 2>&1 | tee $(LOG_DIR)/mode_constraints_$*.log
 
 # PICTURES
 .PHONY: picture picture_routed
 picture: $(RESULTS_DIR)/eisack.png
-picture_routed: $(RESULTS_DIR)/eisack_routed.png
+picture_routed: $(LAYOUT_DIR)/eisack_routed.png
 
 $(RESULTS_DIR)/eisack.png: $(RESULTS_DIR)/detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/detail_place.def PICTURE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 
-$(RESULTS_DIR)/eisack_routed.png: $(RESULTS_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_WIRES=1 PICTURE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | \
+$(LAYOUT_DIR)/eisack_routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_WIRES=1 PICTURE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | \
 	  tee $(LOG_DIR)/picture_routed.log
 
 # ROUTING USE
@@ -214,3 +220,4 @@ clean:
 include checks.mk
 include sequences.mk
 include handoff.mk
+include eco/eco.mk

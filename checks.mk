@@ -62,8 +62,8 @@ scan_shift_fails: $(SCAN_DIR)/cut.v $(SCAN_DIR)/vectors.txt $(SCAN_BENCH)
 
 # CLOCK BUFFER IR DROP
 # The static drop at every cell of the clock trees, from the voltage files of the sign-off run.
-CLOCK_IR_DEF ?= $(RESULTS_DIR)/final.def
-CLOCK_IR_DIR ?= build/signoff/$(DESIGN_NAME)/ir
+CLOCK_IR_DEF ?= $(LAYOUT_DIR)/final.def
+CLOCK_IR_DIR ?= build/signoff/$(SIGNOFF_NAME)/ir
 CLOCK_IR_LIMIT_MV := 12.96
 
 .PHONY: clock_ir clock_ir_fails
@@ -107,7 +107,7 @@ receiver_glitch:
 # FUNCTION
 # The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
 # empties its folder first. Coverage joins them from the RTL freeze on.
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: function
@@ -132,15 +132,25 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The whole chip from a clean checkout to GDS, then the sign-off run and the project's own checks. The own
-# checks run even when the sign-off run fails, and the target fails if either did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
-.PHONY: signoff
-signoff: gds handoff
+# make signoff builds the chip from a clean checkout to GDS, applies the noise ECO, and signs off the ECO's
+# layout: the sign-off run of its configuration, the project's own checks on its layout, the noise check with
+# its failing case, and the hand-off package from its database. make signoff_chip signs off the chip's own
+# layout with its own configuration. The own checks run even when the sign-off run fails, and a target fails
+# if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: signoff signoff_chip signoff_layout
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO_DIR) SIGNOFF_NAME=$(ECO_NAME) || status=1; \
+	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO_DIR) || status=1; \
+	exit $$status
+
+signoff_chip: signoff_layout
+
+signoff_layout: gds handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock_ir reset_x check_floorplan check_routed bist_replay bist_replay_fails \
 	  || status=1; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS_DIR)/final.v SCAN_DIR=$(RESULTS_DIR)/scan_final \
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_DIR=$(LAYOUT_DIR)/scan_final \
 	  || status=1; \
 	$(MAKE) --no-print-directory handoff_reports || status=1; \
 	exit $$status

@@ -1,8 +1,8 @@
 # HAND-OFF REPORTS
 # The pad order comes from the final DEF and joins the hand-off views. The IR and timing reports and the
 # drop maps are read from the reports of a sign-off run, so handoff_reports follows one.
-SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
-HANDOFF_DEF ?= $(RESULTS_DIR)/final.def
+SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
+HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 PAD_ORDER := $(HANDOFF_DIR)/$(DESIGN_NAME)_pad_order.csv

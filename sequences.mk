@@ -1,7 +1,7 @@
 # MEMORY BIST SEQUENCE
 # The SPI frames of the March C- run on all eight SRAMs, replayed on the final netlist as a tester would.
 BIST_SEQUENCE := $(HANDOFF_DIR)/eisack_bist_sequence.txt
-BIST_REPLAY_NETLIST = $(RESULTS_DIR)/final.v
+BIST_REPLAY_NETLIST = $(LAYOUT_DIR)/final.v
 BIST_REPLAY_BENCH := tests/bist_replay/bist_replay_tb.sv
 BIST_FAULT_MODELS := $(foreach name,$(SRAM_NAMES),tests/bist_fault/$(name).sv)
 

@@ -9,9 +9,11 @@ in the specification (`Eisack-PJA specification`, Floorplan).
 Hand-off package
 ----------------
 
-``make signoff`` builds the package into ``build/eisack/handoff``. The views and the tester files come from
-the final routed database of the build. The IR and timing reports are read from the reports of the sign-off
-run in the same make call (``make handoff_reports``), not timed again.
+Release 1.1 is the chip of release 1.0 with the noise ECO applied to its routed database (specification,
+Coupling noise at the resets and test controls). ``make signoff`` builds the package of 1.1 into
+``build/eisack_eco1/handoff``, and ``make signoff_chip`` that of 1.0 into ``build/eisack/handoff``. The views
+and the tester files come from the final routed database of the layout. The IR and timing reports are read
+from the reports of the sign-off run in the same make call (``make handoff_reports``), not timed again.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +74,20 @@ Supplies and power
 - The static drop is signed off with the grid fed from the core supply pads alone. The package must hold the
   drop between the board and the pads. The drop on the I/O supplies was not analysed, since they feed no
   core cell.
+
+Test and reset inputs in functional use
+---------------------------------------
+
+``test_mode`` and ``scan_en`` are static in functional use, and a glitch on ``test_mode`` would switch every
+reset bypass and clock multiplexer to its test input. The noise analysis of the chip holds these nets through
+the board's drivers, so the board must:
+
+- strap ``test_mode`` and ``scan_en`` to the board's ground, directly or through a test switch, with no
+  pull-down resistor in the path and no trace that runs beside a clock or data line;
+- drive ``rst_n`` and ``spi_cs_n`` from push-pull outputs of 50 ohm or less, such as a reset supervisor and
+  the SPI host, never from an open-drain line with a pull-up alone.
+
+The tester drives ``test_mode`` and ``scan_en`` in the scan test below.
 
 Board timing
 ------------

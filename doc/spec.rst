@@ -473,6 +473,141 @@ in an ECO stage. The last repair is needed because detailed routing took the fas
 the margin down to +29 ps. In run G the ECO added 748 hold buffers and resized 48 cells, and sign-off read
 +0.116 ns of hold at the fast corner in every mode.
 
+Coupling noise at the resets and test controls
+----------------------------------------------
+
+A glitch on a net ahead of an asynchronous reset pin resets the flops below it, and a glitch on ``test_mode``
+switches every reset bypass and clock multiplexer to its test input in the middle of traffic. We call a net
+at risk if it lies on the way from a pad or a register to a ``RESET_B`` pin, a scan enable (``SCE`` of a scan
+flop or clock gate) or the select of a reset-bypass, clock or scan multiplexer, through buffers, inverters,
+gates and multiplexers. ``eco/at_risk.tcl`` finds them by query. The release 1.0 layout has 3,371:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - group, by where the way starts
+     - nets
+     - longest
+     - nets of 200 um or more
+   * - ``clk`` reset tree, from the synchronizer's last stage
+     - 1,438
+     - 2,268 um
+     - 194
+   * - ``rx_clk`` reset tree
+     - 29
+     - 308 um
+     - 5
+   * - ``rst_n`` pad, to the synchronizers and the SPI flops
+     - 32
+     - 313 um
+     - 5
+   * - ``spi_cs_n`` pad, to the SPI bit counter
+     - 40
+     - 271 um
+     - 3
+   * - ``test_mode`` pad, to the bypass and clock multiplexers
+     - 13
+     - 460 um
+     - 6
+   * - ``scan_en`` pad, to every scan enable and the scan output multiplexers
+     - 1,819
+     - 833 um
+     - 45
+
+Tolerated glitch
+~~~~~~~~~~~~~~~~
+
+The receiving pins were simulated with the kit's transistor models and cell netlists (``make
+receiver_glitch``, about four minutes). A glitch is measured from the pin's quiet level as a share of the
+supply. The gain point is the input level at which the first stage behind the pin has a gain of -1, the flip
+point the level at which the cell changes state or its output crosses half the supply, and the transient
+figures the smallest glitch of that width at half height that upsets the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - pin, slow / fast corner
+     - gain -1
+     - flip
+     - 0.2 ns
+     - 0.5 ns
+     - 2 ns
+   * - ``sdfrbpq_1`` ``RESET_B``
+     - 0.42 / 0.41
+     - 0.51 / 0.51
+     - >1 / 0.82
+     - 0.87 / 0.67
+     - 0.66 / 0.57
+   * - ``sdfrbpq_1`` ``SCE``
+     - 0.45 / 0.43
+     - 0.50 / 0.50
+     - >1 / 0.73
+     - 0.76 / 0.61
+     - 0.60 / 0.55
+   * - ``mux2_1`` ``S``
+     - 0.45 / 0.43
+     - 0.50 / 0.50
+     - 0.85 / 0.66
+     - 0.70 / 0.59
+     - 0.59 / 0.54
+   * - ``slgcp_1`` ``SCE``
+     - 0.44 / 0.43
+     - 0.50 / 0.50
+     - 0.97 / 0.74
+     - 0.77 / 0.63
+     - 0.62 / 0.55
+   * - ``and2_1`` ``A``
+     - 0.44 / 0.44
+     - 0.50 / 0.51
+     - 0.78 / 0.64
+     - 0.66 / 0.59
+     - 0.57 / 0.54
+   * - ``buf_4`` ``A``, inside the reset tree
+     - 0.42 / 0.41
+     - 0.48 / 0.47
+     - 0.78 / 0.63
+     - 0.66 / 0.56
+     - 0.55 / 0.51
+
+We take 0.40 of the supply as the glitch that these pins tolerate. It is the lowest gain point, 0.41 on
+``RESET_B`` at the fast corner, rounded down. Below it the first stage attenuates, so no glitch of any width
+flips a state. The transient figures are higher but depend on width, clock phase and load, so they are not
+used. ``SCE`` is sampled at the clock edge, but we hold it to the same figure.
+
+Coupling estimate
+~~~~~~~~~~~~~~~~~
+
+The router's coupling estimate flags nets ahead of set and reset pins that switching neighbours could flip,
+with the share of the supply by which they may move. It names only the worst net and gives no figure below
+its warning level. The lowest figure it flagged in any reading was 0.62, so its warning level lies above the
+0.40 target, and a net that it does not flag is shown to lie below about 0.62, not below 0.40. It does not
+look at scan enables. ``make noise_check`` reads it on the extracted final wires and lists every flagged
+net.
+
+The estimate follows a net's holding driver back to the input port. Without a board driver in the
+constraints it takes a weak one, and that alone gave the pad nets of ``test_mode`` and ``spi_cs_n`` 0.83 and
+0.79, although these nets are 45 to 48 um long, driven by the pad and have no extracted coupling. The board
+drivers are stated in ``eco/board.sdc`` as the integration notes ask of the board: ``test_mode`` and
+``scan_en`` strapped to ground, ``rst_n`` and ``spi_cs_n`` driven by outputs of 50 ohm or less. The
+constraints of the modes do not carry them, since sign-off's timing does not depend on them.
+
+The other flagged nets of release 1.0 were long nets of weak drivers: ``buf_1`` buffers of the ``test_mode``
+tree over 383 and 460 um, and ``buf_1`` to ``buf_8`` buffers of the ``clk`` reset tree over 0.8 to 2.3 mm, with
+up to 70% of their capacitance coupled to clock and data nets of 20 to 280 ps slew. Three times the wire
+spacing on every net at risk, and Metal3 to Metal5 for those over 100 um, moved the worst figure by 0.02 at
+most, so the noise ECO strengthens the drivers:
+
+- a buffer that drives a net at risk of 200 um or more becomes ``buf_4``, or ``buf_2`` where only that fits,
+  and an inverter or gate of drive 1 becomes its drive 2 cell;
+- a buffer that drives a net at risk of 1,500 um or more becomes ``buf_16``;
+- the first buffer behind each pad becomes ``buf_4``.
+
+Each cell keeps its place where the fill beside it makes room, and keeps its size otherwise. Only the three
+trunk buffers of the ``clk`` reset tree move, along their rows by up to 21 um. The figures of each run are in
+the ECO's record in ``runs/``.
+
 Port budgets
 ------------
 

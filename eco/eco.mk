@@ -1,0 +1,19 @@
+# NOISE ECO
+# The ECO on the chip's routed database strengthens the buffers ahead of the asynchronous resets and test
+# controls. It keeps its results in a folder of its own, beside the chip's, and leaves the chip's as they are.
+ECO_NAME := eisack_eco1
+ECO_DIR := build/$(ECO_NAME)
+ECO_FILES := $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+
+.PHONY: eco_noise
+eco_noise: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/noise.stamp: $(RESULTS_DIR)/final.odb eco/noise.tcl eco/at_risk.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(ECO_FILES) &: $(ECO_DIR)/noise.stamp
+	ECO_DIR=$(ECO_DIR) $(PNR_RUN) eco/noise.tcl 2>&1 | tee $(LOG_DIR)/eco_noise.log
+
+$(ECO_FILES): private PNR_THREADS := $(ROUTE_THREADS)
+
+include tools/noise.mk
