@@ -16,4 +16,8 @@ $(ECO_FILES) &: $(ECO_DIR)/noise.stamp
 
 $(ECO_FILES): private PNR_THREADS := $(ROUTE_THREADS)
 
+# Run H of release 1.0 gave 4.0 mV at the worst clock cell. The ECO's layout may add 0.2 mV to it, as
+# signoff/eisack_eco1.toml states with its other margins.
+ECO_CLOCK_IR_LIMIT_MV := 4.2
+
 include tools/noise.mk
