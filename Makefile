@@ -131,27 +131,32 @@ check_floorplan_fails:
 # GDS
 # The layout's cells, pads, bond pads and SRAMs are streamed from the platform's and the kit's GDS. The seal
 # ring comes from the kit's own script, which takes the ring's width along y and its height along x. Fill
-# goes into the top cell last.
+# goes into the top cell, and the last write leaves the dates out of the stream, so that the same layout
+# gives the same bytes and its checksum names it.
 export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(name).gds)
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
-  $(LAYOUT_DIR)/final.def)
+die_size = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
+  $(1)/final.def)
 
 .PHONY: gds
 gds: $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 
-$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.def flow/gds.py flow/fill.py $(GDS_FILES) $(TECH_LEF) $(SC_LEF) \
+# Any layout folder with a final DEF, the chip's or an ECO's
+.PRECIOUS: %/gds.stamp
+%/gds.stamp: %/final.def flow/gds.py flow/fill.py scripts/gds_repeatable.py $(GDS_FILES) $(TECH_LEF) $(SC_LEF) \
   $(ADDITIONAL_LEFS) FORCE
 	$(stamp)
 
-$(LAYOUT_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/gds.stamp
-	RESULTS_DIR=$(LAYOUT_DIR) $(LAYOUT_EDITOR_RUN) -r flow/gds.py -rd output=$(LAYOUT_DIR)/streamed.gds 2>&1 | \
-	  tee $(LOG_DIR)/gds_$(notdir $(LAYOUT_DIR)).log
-	$(LAYOUT_EDITOR_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(LAYOUT_DIR)/streamed.gds \
-	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(LAYOUT_DIR)/sealed.gds 2>&1 | \
-	  tee -a $(LOG_DIR)/gds_$(notdir $(LAYOUT_DIR)).log
-	$(LAYOUT_EDITOR_RUN) -r flow/fill.py -rd input=$(LAYOUT_DIR)/sealed.gds -rd output=$@ 2>&1 | tee -a $(LOG_DIR)/gds_$(notdir $(LAYOUT_DIR)).log
+%/$(DESIGN_NAME).gds: %/gds.stamp
+	RESULTS_DIR=$* $(LAYOUT_EDITOR_RUN) -r flow/gds.py -rd output=$*/streamed.gds 2>&1 | tee $(LOG_DIR)/gds_$(notdir $*).log
+	$(LAYOUT_EDITOR_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$*/streamed.gds \
+	  -rd width=$(word 2,$(call die_size,$*)) -rd height=$(word 1,$(call die_size,$*)) -rd output=$*/sealed.gds 2>&1 | \
+	  tee -a $(LOG_DIR)/gds_$(notdir $*).log
+	$(LAYOUT_EDITOR_RUN) -r flow/fill.py -rd input=$*/sealed.gds -rd output=$*/filled.gds 2>&1 | \
+	  tee -a $(LOG_DIR)/gds_$(notdir $*).log
+	$(LAYOUT_EDITOR_RUN) -r scripts/gds_repeatable.py -rd input=$*/filled.gds -rd output=$@ 2>&1 | \
+	  tee -a $(LOG_DIR)/gds_$(notdir $*).log
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session of their own, with that corner's libraries alone.

@@ -134,9 +134,10 @@ ci:
 # SIGN-OFF
 # make signoff builds the chip from a clean checkout to GDS, applies the noise ECO, and signs off the ECO's
 # layout: the sign-off run of its configuration, the project's own checks on its layout, the noise check with
-# its failing case, the clock-cell drop against run H's, and the hand-off package from its database. make signoff_chip signs off the chip's own
-# layout with its own configuration. The own checks run even when the sign-off run fails, and a target fails
-# if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# its failing case, the clock-cell drop against run H's, the hand-off package from its database, and an XOR
+# of the chip's and the ECO's streams by layer. make signoff_chip signs off the chip's own layout with its own
+# configuration. The own checks run even when the sign-off run fails, and a target fails if either did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff signoff_chip signoff_layout
 signoff:
 	@status=0; \
@@ -144,6 +145,7 @@ signoff:
 	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO_DIR) || status=1; \
 	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO_DIR) SIGNOFF_NAME=$(ECO_NAME) \
 	  CLOCK_IR_LIMIT_MV=$(ECO_CLOCK_IR_LIMIT_MV) || status=1; \
+	$(MAKE) --no-print-directory eco_xor || status=1; \
 	exit $$status
 
 signoff_chip: signoff_layout

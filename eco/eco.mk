@@ -16,6 +16,14 @@ $(ECO_FILES) &: $(ECO_DIR)/noise.stamp
 
 $(ECO_FILES): private PNR_THREADS := $(ROUTE_THREADS)
 
+# Where the ECO changed the layout: an XOR by layer of the streams of the chip and of the ECO.
+.PHONY: eco_xor
+eco_xor: $(RESULTS_DIR)/$(DESIGN_NAME).gds $(ECO_DIR)/$(DESIGN_NAME).gds scripts/gds_xor.py
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT_EDITOR_RUN) -r scripts/gds_xor.py -rd first=$(RESULTS_DIR)/$(DESIGN_NAME).gds \
+	  -rd second=$(ECO_DIR)/$(DESIGN_NAME).gds -rd threads=4 -rd report=$(ECO_DIR)/xor.txt 2>&1 | tee $(LOG_DIR)/eco_xor.log
+	test -s $(ECO_DIR)/xor.txt
+
 # Run H of release 1.0 gave 4.0 mV at the worst clock cell. The ECO's layout may add 0.2 mV to it, as
 # signoff/eisack_eco1.toml states with its other margins.
 ECO_CLOCK_IR_LIMIT_MV := 4.2
