@@ -12,12 +12,13 @@ report_scene_slack "release"
 source eco/at_risk.tcl
 
 # STRONGER DRIVERS
-# Spacing and upper layers for the nets at risk left the router's coupling estimate almost where it was,
-# since a weak buffer at the head of a long net holds it loosely whatever its neighbours. The buffers that
-# drive long nets at risk, and the first buffer behind each test and reset pad, become stronger ones, where
-# the fill beside them makes room. A buffer without room keeps its size.
+# Wider spacing and upper layers for the nets at risk left the router's coupling estimate almost where it
+# was, since a weak cell at the head of a long net holds it loosely whatever its neighbours. The cells that
+# drive long nets at risk, and the first buffer behind each pad, become stronger ones where the fill beside
+# them makes room. A cell without room keeps its size.
+
 # Length in um, the buffers to choose from, and how many sites a buffer may move to find room. Only the trunk
-# of the clk reset tree, whose few nets cross the die, may move. Every other buffer keeps its place.
+# of the clk reset tree, whose few nets cross the die, may move. Every other cell keeps its place.
 set strength_by_length {
   1500.0 {sg13g2_buf_16}             60
   200.0  {sg13g2_buf_4 sg13g2_buf_2} 0
@@ -70,7 +71,7 @@ proc room_for {inst master reach} {
   return none
 }
 
-# Strongest buffer of the choices that is larger than the one in place and has room, with its shift
+# First of the choices that is larger than the cell in place and has room, with its shift
 proc stronger {inst choices reach} {
   global buffer_order
   set now [lsearch $buffer_order [[$inst getMaster] getName]]
@@ -155,12 +156,12 @@ dict for {name wish} $wanted {
   lappend resized $inst
   puts [format "Resized: %s to %s, moved by %.2f um" $name [$master getName] [expr {-$shift * $site_width / double($dbu)}]]
 }
-puts [format "Noise ECO: %d buffers resized, %d of them moved" \
-  [llength $resized] [llength $moved]]
-puts "Noise ECO: [llength $kept] buffers kept their size for want of room: [join $kept " "]"
+puts [format "Noise ECO: %d cells resized, %d of them moved" [llength $resized] [llength $moved]]
+puts "Noise ECO: [llength $kept] cells kept their size for want of room: [join $kept " "]"
 check_placement
 
 # ROUTING
+# The nets of every resized cell are routed again.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
