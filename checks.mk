@@ -37,7 +37,7 @@ $(SCAN_DIR)/chains.txt $(SCAN_DIR)/vectors.txt &: $(SCAN_NETLIST) scripts/scan_c
 	  tee $(LOG_DIR)/scan_chains.log
 
 # The table and vectors of the final netlist join the hand-off views once the replay has passed.
-SCAN_HANDOFF = $(filter $(RESULTS_DIR)/final.v,$(SCAN_NETLIST))
+SCAN_HANDOFF = $(filter $(LAYOUT_DIR)/final.v,$(SCAN_NETLIST))
 
 .PHONY: scan_shift scan_shift_fails
 scan_shift: $(SCAN_DIR)/vectors.txt $(SCAN_BENCH)
