@@ -64,6 +64,37 @@ specification's Pads table. The scan files are written by the scan shift simulat
 only once every strobe has matched. The BIST sequence is the one that the BIST replay simulation of the final
 netlist runs.
 
+Changes from 1.0 to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The files below were compared between the packages of 1.0 and 1.1 built from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change
+   * - ``eisack.gds``
+     - 211 cells take a stronger cell of the same function, three of them moved by up to 21 um, and the
+       wires of their nets and the fill beside them changed. The release record gives the XOR of the two
+       streams by layer.
+   * - ``eisack.lef``
+     - the outline and all 47 pins are unchanged. The obstructions of the routing layers follow the new wires.
+   * - ``eisack.v``
+     - the same instances and connections, 211 of them on a stronger cell (192 ``buf_4``, 3 ``buf_16``,
+       2 ``buf_2``, 13 ``inv_2``, one ``and2_2``)
+   * - ``eisack_*.lib``
+     - the same pins and arcs. Delays and checks move by at most 24 ps, and the ``rx_clk`` minimum period of
+       the slow model falls from 2.64 to 2.35 ns, since the ``rx_clk`` reset tree drives harder.
+   * - ``eisack_*.spef``
+     - extracted again from the new wires
+   * - ``eisack_*.sdc``, ``eisack_pad_order.csv``, ``eisack_bist_sequence.txt``, ``eisack_scan_chains.txt``,
+       ``eisack_scan_vectors.txt``
+     - unchanged, since no port, pad, scan flop or register changed
+   * - ``eisack_ir.txt``, ``eisack_ir_split.txt``, drop maps, ``eisack_timing*.txt``
+     - the figures of the sign-off run of 1.1
+
 Supplies and power
 ------------------
 

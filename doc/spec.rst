@@ -461,7 +461,9 @@ eight loads by place, a buffer at each group's centre, and the buffers grouped t
 behind the bypass multiplexer. Timing repair leaves the tree alone, and the nets between its buffers are
 routed at twice the usual spacing. The ``clk`` tree has five levels for 10,028 loads. In run G it arrives 1.8
 to 2.4 ns after the multiplexer at the slow corner, which leaves 4.3 ns of recovery slack, and its spread of
-0.6 ns costs recovery slack alone.
+0.6 ns costs recovery slack alone. In release 1.1 the noise ECO makes the three trunk buffers ``buf_16``
+and every buffer of the tree that drives 200 um or more at least ``buf_4`` where there is room (Coupling noise
+at the resets and test controls).
 
 Timing closure
 --------------

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
-``make signoff SIGNOFF_FLAGS=--record`` (run H). One row per run that decided something. Figures are from
+``make signoff SIGNOFF_FLAGS=--record`` (run J, the noise ECO's configuration). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -189,3 +189,43 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.2%
      - ``2026-12-21_release.rst``
+   * - noise ECO trials: wider spacing, upper layers, resized buffers legalized
+     - working build
+     - ECO on the routed database
+     - +0.756
+     - 0.00
+     - +0.134
+     - \-
+     - 0
+     - \-
+     - ``2026-12-21_noise_eco.rst``
+   * - partial run on the noise ECO's layout (frozen, slack, electrical, placement, routing, antenna)
+     - working build
+     - sign-off groups
+     - +0.807
+     - 0.00
+     - +0.117
+     - \-
+     - 0
+     - 56.2%
+     - ``2026-12-21_noise_eco.rst``
+   * - sign-off run I, ``make signoff`` of the noise ECO in the working build
+     - ``4eb2420``
+     - whole sign-off run and own checks; record needs a first run with ``--record``
+     - +0.807
+     - 0.00
+     - +0.117
+     - \-
+     - 0
+     - 56.2%
+     - ``2026-12-21_release_1_1.rst``
+   * - sign-off run J, release 1.1, ``make signoff`` from a clean checkout
+     - ``8899b02``
+     - whole sign-off run, own checks, noise check and hand-off package, ``SIGNOFF PASS``
+     - +0.807
+     - 0.00
+     - +0.117
+     - 17 edges, all with free tracks
+     - 0
+     - 56.2%
+     - ``2026-12-21_release_1_1.rst``

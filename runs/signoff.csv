@@ -17,3 +17,21 @@ eisack,setup_slack_ns,0.802296
 eisack,synth_cells,53894
 eisack,timed_endpoints,65397
 eisack,wire_length_um,3.31132e+06
+eisack_eco1,bench_capture_all_ns,1.24409e+06
+eisack_eco1,bench_cycles,94694
+eisack_eco1,bench_rx_cycles_per_word,3
+eisack_eco1,bench_tx_cycles_per_word,3
+eisack_eco1,cell_area_um2,1.16555e+06
+eisack_eco1,core_area_um2,3.10024e+06
+eisack_eco1,die_area_um2,6.19077e+06
+eisack_eco1,excepted_endpoints,872
+eisack_eco1,exceptions,16
+eisack_eco1,hold_slack_ns,0.116544
+eisack_eco1,max_delays_ns,8.5734
+eisack_eco1,multicycles,4
+eisack_eco1,period_ns,8.5734
+eisack_eco1,power_mw,60.0955
+eisack_eco1,setup_slack_ns,0.806926
+eisack_eco1,synth_cells,53894
+eisack_eco1,timed_endpoints,65397
+eisack_eco1,wire_length_um,3.31117e+06
