@@ -11,14 +11,9 @@ resets and test controls).
 What the estimate said
 ----------------------
 
-The flow's stages name only the worst net:
-
-.. code-block:: text
-
-   clock_tree:   RSZ-9971 Switching neighbours could flip 4 net(s) ... clk_reset_net_1433 may move by 0.69 of the supply
-   clock_tree:   RSZ-9971 Switching neighbours could flip 29 net(s) ... clk_reset_net_1433 may move by 0.74 of the supply
-   global_route: RSZ-9971 Switching neighbours could flip 23 net(s) ... net217 may move by 0.73 of the supply
-   eco:          RSZ-9971 Switching neighbours could flip 30 net(s) ... _000975_ may move by 0.83 of the supply
+The flow's stages name only the worst net (excerpt in ``tools/logs/noise_estimate_1_0.txt``): 4 and then
+29 nets after the clock tree, worst ``clk_reset_net_1433`` at 0.69 and 0.74 of the supply, 23 nets after
+global routing, worst ``net217`` at 0.73, and 30 nets in the final stage, worst ``_000975_`` at 0.83.
 
 ``make noise_check`` lists the final stage in full (``tools/noise_estimate.tcl``). Read with the constraints
 of 1.0 alone, the 30 nets of the final layout were, by group:
