@@ -158,3 +158,28 @@ signoff_layout: gds handoff
 	  || status=1; \
 	$(MAKE) --no-print-directory handoff_reports || status=1; \
 	exit $$status
+
+# FOUR-STATE BENCH
+# Every bench run in the four-state simulator on the RTL, one at a time, each with a log of its own. A run
+# passes on BENCH PASS and a zero exit, since a failed $error check leaves the bench's own verdict alone.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TESTS := $(patsubst +test=%,%,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+BENCH_FOUR_STATE_DIR ?= $(RESULTS_DIR)/bench_four_state
+
+.PHONY: bench_four_state
+bench_four_state:
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	test -n "$(BENCH_FILES)" && test -n "$(BENCH_TESTS)"
+	@failed=0; for name in $(BENCH_TESTS); do \
+	  log=$(BENCH_FOUR_STATE_DIR)/$$name.log; start=$$(date +%s%N); status=0; \
+	  $(call simulate,eisack_tb,$(RTL_FILES) $(BENCH_FILES)) +test=$$name > $$log 2>&1 || status=$$?; \
+	  took=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  cycles=$$(sed -n 's/^\[[0-9]*\] cycles \([0-9]*\),.*/\1/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$name: $$result, $${cycles:-no} cycles, $$((took / 10)).$$((took % 10)) s, exit $$status"; \
+	  grep -m 5 "BENCH FAIL" $$log || true; \
+	done; \
+	echo "$$failed of $(words $(BENCH_TESTS)) runs failed"; \
+	test $$failed -eq 0

@@ -5,7 +5,10 @@ module eisack_tb;
 
   // PINS
   logic clk = 0;
-  logic rst_n = 0;
+  // rst_n starts high, and chip_reset pulls it low before the first clk edge so that every asynchronous
+  // reset sees a falling edge. Held low from time zero it gives none, and a four-state simulator would keep
+  // the flops unknown.
+  logic rst_n = 1;
   wire irq;
   wire rx_clk;
   logic [15:0] rx_data = 0;
