@@ -25,7 +25,8 @@ RTL_FILES ?= $(wildcard rtl/eisack_pkg.sv) $(filter-out rtl/eisack_pkg.sv,$(shel
 endif
 export RTL_FILES
 
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The flow's constraints. Scan capture is timed only by the ECO on the released layout.
+SDC_FILES := constraints/bist.sdc constraints/board.sdc constraints/func.sdc constraints/shift.sdc
 export SDC_FILE := constraints/func.sdc
 
 # KIT
@@ -187,7 +188,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef &: $(LA
 	@mkdir -p $(@D)
 	RESULTS_DIR=$(LAYOUT_DIR) CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/timing_model_$*.log
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef flow/mode_constraints.tcl $(SDC_FILES)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef flow/mode_constraints.tcl $(SDC_FILES) \
+  constraints/%.sdc
 	RESULTS_DIR=$(LAYOUT_DIR) MODE=$* $(PNR_RUN) flow/mode_constraints.tcl 2>&1 | tee $(LOG_DIR)/mode_constraints_$*.log
 
 # PICTURES

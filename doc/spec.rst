@@ -431,7 +431,7 @@ Clocks and resets
      - period
      - reaches
    * - ``clk``
-     - 8.5734 ns (50 ns in shift mode)
+     - 8.5734 ns (50 ns in the shift and capture modes)
      - every register except those below
    * - ``tx_clk``
      - 25.7202 ns, ``clk`` / 3
@@ -455,6 +455,13 @@ Crossings:
 ``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer in the ``clk`` and
 ``rx_clk`` domains. In test mode the synchronizers are bypassed and the ``rx_clk`` and ``spi_sclk`` domains run on
 ``clk`` through clock multiplexers.
+
+Test mode has two timed modes on the 20 MHz scan clock. In ``shift`` (``scan_en`` high) the chains shift, and in
+``capture`` (``scan_en`` low) one pulse of ``clk`` takes the functional inputs of every flop. In capture the
+trees below the two clock multiplexers hang on ``clk`` beside the ``clk`` tree, so the paths between the three
+trees are timed as paths of one clock, with the skew between the trees. The SPI output register takes the
+falling edge of the same pulse, half a scan period after the rest. ``rst_n`` reaches every reset pin through
+the bypass, and capture times it for recovery and removal against ``clk``.
 
 Each synchronized reset reaches its flops through a buffer tree built from the placement: groups of up to
 eight loads by place, a buffer at each group's centre, and the buffers grouped the same way up to one root
@@ -649,15 +656,15 @@ port has an input or output delay and a load.
      - asynchronous
      - at most 8 ns to the first reset synchronizer stages
      - released through synchronizers. The bound keeps the assertion within one cycle in every domain.
-   * - ``rx_data``, ``rst_n``, ``spi_cs_n``, ``spi_mosi`` in shift mode
+   * - ``rx_data``, ``rst_n``, ``spi_cs_n``, ``spi_mosi`` in the shift and capture modes
      - ``clk`` (50 ns)
      - input 5 to 10 ns
      - tester inputs, changed from 5 ns after the scan clock edge, which covers the clock tree's insertion
        delay, and settled a fifth of the scan period after it
-   * - ``tx_data`` in shift mode
+   * - ``tx_data``, ``tx_clk``, ``irq``, ``spi_miso`` in the shift and capture modes
      - ``clk`` (50 ns)
-     - output 0 to 10 ns, 10 pF
-     - scan outputs into the same board load as in functional use
+     - output 0 to 10 ns, with the functional loads
+     - strobed by the tester a fifth of the scan period before the next edge
    * - ``scan_en``, ``test_mode``
      - static
      - held by case analysis in each mode
@@ -944,3 +951,8 @@ Test
   synchronizer's first stage.
 - Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 - Memory BIST is started, masked and read over SPI, and must pass on the final netlist in simulation.
+- Stuck-at test: single stuck-at faults on every cell pin of the final netlist, collapsed by equivalence, with
+  the SRAMs as black boxes whose outputs are unknown. The patterns are applied by scan, one capture pulse each,
+  with ``test_mode`` high and ``rst_n`` high throughout. The target is 95% test coverage, which is detected
+  faults over all faults less those proved redundant and those that the test protocol cannot reach. Every
+  class of fault that keeps the figure lower is listed with its count and cause in the run record.
