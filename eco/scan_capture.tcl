@@ -66,6 +66,14 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The fill cells are taken out for the legalizer and put back afterwards wherever no new cell stands, so that
+# the stream changes only around the new cells.
+set fill_before {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+    lappend fill_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
@@ -142,6 +150,34 @@ close $report
 check_antennas
 
 # FILL
+set new_boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fill_kept 0
+foreach fill $fill_before {
+  lassign $fill name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set free 1
+  foreach box $new_boxes {
+    lassign $box low_x low_y high_x high_y
+    if {$x < $high_x && $x_max > $low_x && $y < $high_y && $y_max > $low_y} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr fill_kept
+  }
+}
+puts "Capture ECO: $fill_kept of [llength $fill_before] fill cells put back"
 filler_placement $fill_cells
 global_connect
 check_placement
