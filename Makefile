@@ -228,3 +228,4 @@ include checks.mk
 include sequences.mk
 include handoff.mk
 include eco/eco.mk
+include atpg/atpg.mk

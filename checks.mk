@@ -104,6 +104,57 @@ receiver_glitch:
 	@mkdir -p $(LOG_DIR)
 	python3 scripts/receiver_glitch.py $(RESULTS_DIR)/receiver_glitch -j 4 2>&1 | tee $(LOG_DIR)/receiver_glitch.log
 
+# PATTERN REPLAY
+# The stuck-at patterns are replayed on the final netlist through the pins, and every strobe is compared.
+# REPLAY_SELECT takes the bench's +first=N, +count=M and +every=K. Left empty, it selects every pattern,
+# or every Kth pattern over the whole file when all of them would take more than about 30 minutes.
+REPLAY_DIR = $(LAYOUT_DIR)/pattern_replay
+REPLAY_NETLIST ?= $(LAYOUT_DIR)/final.v
+REPLAY_PATTERNS ?= $(LAYOUT_DIR)/atpg/eisack_scan_patterns.txt
+REPLAY_FAULTS ?= $(dir $(REPLAY_PATTERNS))atpg_faults.txt
+REPLAY_SELECT ?=
+REPLAY_BENCH := tests/pattern_replay/pattern_replay_tb.sv
+
+# All 4,986 patterns of the first full file took 18.6 minutes with 4 threads (0.22 s a pattern), so 6,000
+# patterns leave some margin for a busier machine within 30 minutes.
+REPLAY_LIMIT := 6000
+
+.PHONY: pattern_replay pattern_replay_fails
+pattern_replay: $(REPLAY_NETLIST) $(REPLAY_PATTERNS) $(REPLAY_BENCH)
+	@mkdir -p $(REPLAY_DIR)
+	@: > $(REPLAY_DIR)/pattern_replay.log; \
+	count=$$(awk '$$1 == "patterns" { print $$2; exit }' $(REPLAY_PATTERNS)); \
+	select="$(REPLAY_SELECT)"; \
+	if [ -z "$$select" ] && [ "$${count:-0}" -gt $(REPLAY_LIMIT) ]; then \
+	  select="+every=$$(( (count + $(REPLAY_LIMIT) - 1) / $(REPLAY_LIMIT) ))"; \
+	  echo "sample of the $$count patterns, $$select, since all of them would take more than 30 minutes" | \
+	    tee $(REPLAY_DIR)/pattern_replay.log; \
+	fi; \
+	echo "$(call simulate,pattern_replay_tb,$(REPLAY_NETLIST) $(REPLAY_BENCH)) +patterns=$(REPLAY_PATTERNS) $$select"; \
+	$(call simulate,pattern_replay_tb,$(REPLAY_NETLIST) $(REPLAY_BENCH)) +patterns=$(REPLAY_PATTERNS) $$select \
+	  2>&1 | tee -a $(REPLAY_DIR)/pattern_replay.log
+	grep -q "PATTERN REPLAY PASS" $(REPLAY_DIR)/pattern_replay.log
+
+# One stuck-at fault planted in a copy of the netlist must fail the pattern that the fault list of the pattern
+# generation names as its first detection. The default is input A1 stuck at 1 of a gate 75 levels deep in the
+# logic of a channel's NCO, which only one flop observes. A dollar sign in an instance name is doubled, here and
+# on the command line.
+FAULT_INSTANCE ?= _082890_
+FAULT_PIN ?= A1
+FAULT_VALUE ?= 1
+
+pattern_replay_fails: $(REPLAY_NETLIST) $(REPLAY_PATTERNS) $(REPLAY_FAULTS) $(REPLAY_BENCH) scripts/plant_fault.py
+	@mkdir -p $(REPLAY_DIR)
+	pattern=$$(awk -v instance='$(FAULT_INSTANCE)' '$$1 == instance && $$2 == "$(FAULT_PIN)" && $$3 == "$(FAULT_VALUE)" \
+	  && $$4 == "detected" {print $$6}' $(REPLAY_FAULTS)); \
+	test -n "$$pattern" || { echo "FAIL the fault list has no detected fault $(FAULT_INSTANCE)/$(FAULT_PIN)/$(FAULT_VALUE)"; exit 1; }; \
+	python3 scripts/plant_fault.py $(REPLAY_NETLIST) $(REPLAY_DIR)/fault.v --instance '$(FAULT_INSTANCE)' \
+	  --pin $(FAULT_PIN) --value $(FAULT_VALUE) 2>&1 | tee $(REPLAY_DIR)/pattern_replay_fails.log; \
+	echo "first detected by pattern $$pattern" | tee -a $(REPLAY_DIR)/pattern_replay_fails.log; \
+	! $(call simulate,pattern_replay_tb,$(REPLAY_DIR)/fault.v $(REPLAY_BENCH)) +patterns=$(REPLAY_PATTERNS) \
+	  +first=$$pattern +count=1 >> $(REPLAY_DIR)/pattern_replay_fails.log 2>&1; \
+	grep -E "^FAIL pattern $$pattern (unload|measure) " $(REPLAY_DIR)/pattern_replay_fails.log
+
 # FUNCTION
 # The sign-off command's own checks of the RTL and the bench, each run in a folder of its own since a run
 # empties its folder first. Coverage joins them from the RTL freeze on.
@@ -118,7 +169,7 @@ function:
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := function global_place equiv equiv_fails early detail_place check_floorplan check_floorplan_fails \
   reset_x reset_x_fails scan_shift scan_shift_fails clock_ir_fails bist_fault pad_order_fails ir_split_fails \
-  index_checks
+  index_checks bench_four_state atpg_case atpg_case_fails
 
 .PHONY: ci
 ci:
@@ -132,14 +183,29 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# make signoff builds the chip from a clean checkout to GDS, applies the noise ECO, and signs off the ECO's
-# layout: the sign-off run of its configuration, the project's own checks on its layout, the noise check with
-# its failing case, the clock-cell drop against run H's, the hand-off package from its database, and an XOR
-# of the chip's and the ECO's streams by layer. make signoff_chip signs off the chip's own layout with its own
-# configuration. The own checks run even when the sign-off run fails, and a target fails if either did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: signoff signoff_chip signoff_layout
+# make signoff builds the chip from a clean checkout to GDS, applies the noise ECO and the scan capture ECO, and
+# signs off the capture ECO's layout: the sign-off run of its configuration, the project's own checks on its
+# layout, the noise check with its failing case, the clock-cell drop against run H's, the stuck-at patterns
+# with their replay and its failing case, the bench in four states, the hand-off package from its database,
+# and an XOR of the two ECOs' streams by layer. make signoff_eco1 and make signoff_chip sign off the layouts
+# of release 1.1 and release 1.0 with their own configurations. The own checks run even when the sign-off run
+# fails, and a target fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+ECO2_MODES := func bist shift capture
+
+.PHONY: signoff signoff_eco1 signoff_chip signoff_layout
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO2_DIR) SIGNOFF_NAME=$(ECO2_NAME) \
+	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
+	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO2_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO2_DIR) SIGNOFF_NAME=$(ECO2_NAME) \
+	  CLOCK_IR_LIMIT_MV=$(ECO_CLOCK_IR_LIMIT_MV) || status=1; \
+	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO2_DIR) || status=1; \
+	$(MAKE) --no-print-directory bench_four_state || status=1; \
+	$(MAKE) --no-print-directory eco2_xor || status=1; \
+	exit $$status
+
+signoff_eco1:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO_DIR) SIGNOFF_NAME=$(ECO_NAME) || status=1; \
 	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO_DIR) || status=1; \
