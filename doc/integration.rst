@@ -9,10 +9,12 @@ in the specification (`Eisack-PJA specification`, Floorplan).
 Hand-off package
 ----------------
 
-Release 1.1 is the chip of release 1.0 with the noise ECO applied to its routed database (specification,
-Coupling noise at the resets and test controls). ``make signoff`` builds the package of 1.1 into
-``build/eisack_eco1/handoff``, and ``make signoff_chip`` that of 1.0 into ``build/eisack/handoff``. The views
-and the tester files come from the final routed database of the layout. The IR and timing reports are read
+Release 1.2 is the chip of release 1.1 with the scan capture ECO applied to its routed database
+(specification, Timing closure), and release 1.1 is that of release 1.0 with the noise ECO (specification,
+Coupling noise at the resets and test controls). ``make signoff`` builds the package of 1.2 into
+``build/eisack_eco2/handoff``, ``make signoff_eco1`` that of 1.1 into ``build/eisack_eco1/handoff``, and
+``make signoff_chip`` that of 1.0 into ``build/eisack/handoff``. The views and the tester files come from the
+final routed database of the layout. The IR and timing reports are read
 from the reports of the sign-off run in the same make call (``make handoff_reports``), not timed again.
 
 .. list-table::
@@ -34,8 +36,9 @@ from the reports of the sign-off run in the same make call (``make handoff_repor
        system around the die.
    * - ``eisack_slow.spef``, ``eisack_typ.spef``, ``eisack_fast.spef``
      - extracted parasitics per corner, for timing the netlist again
-   * - ``eisack_func.sdc``, ``eisack_bist.sdc``, ``eisack_shift.sdc``
-     - constraints per mode, as read after the clock tree
+   * - ``eisack_func.sdc``, ``eisack_bist.sdc``, ``eisack_shift.sdc``, ``eisack_capture.sdc``
+     - constraints per mode, as read after the clock tree. The capture mode's file is in the package of 1.2
+       only.
    * - ``eisack_pad_order.csv``
      - every pad with its side, instance, net, pad cell and bond pad centre in um, counted counter-clockwise
        from the south-west corner. The bonding diagram and the package pin-out follow it.
@@ -43,6 +46,11 @@ from the reports of the sign-off run in the same make call (``make handoff_repor
      - each scan chain's ports, length, latency, first and last flop
    * - ``eisack_scan_vectors.txt``
      - the chain flush test as tester cycles, for the production tester
+   * - ``eisack_scan_patterns.txt``
+     - the stuck-at test as patterns of load, inputs, output strobes, capture pulse and unload, with a mask
+       for every unknown bit (1.2 only)
+   * - ``eisack_stuck_at_report.txt``
+     - the fault classes, coverage and pattern counts of the stuck-at test (1.2 only)
    * - ``eisack_bist_sequence.txt``
      - the SPI frames that run and read the memory BIST, for the tester or a board controller
    * - ``eisack_ir.txt``, ``eisack_ir_split.txt``
@@ -61,7 +69,8 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 
 The pad order is written from the final DEF, and the build fails if any pad differs in side or place from the
 specification's Pads table. The scan files are written by the scan shift simulation of the final netlist and
-only once every strobe has matched. The BIST sequence is the one that the BIST replay simulation of the final
+only once every strobe has matched, and so are the stuck-at patterns by their replay on the final netlist. The
+BIST sequence is the one that the BIST replay simulation of the final
 netlist runs.
 
 Changes from 1.0 to 1.1
@@ -172,10 +181,32 @@ a multiple of four, and a chain that delivers another chain's bits. The first cy
 masked, because its flops start unknown. With the scan input of one flop of chain 2 left open, the same file
 fails on chain 2 alone.
 
-The capture cycle with ``scan_en`` low and ``test_mode`` high is not a signed-off mode. The functional paths
-are timed at 116.64 MHz in the functional mode, but in capture the receive and SPI registers run on ``clk``
-and the reset bypass is active, which no mode times. No test patterns were generated, and the stuck-at
-coverage of the chains is not known.
+Stuck-at test
+~~~~~~~~~~~~~
+
+From release 1.2 the capture cycle is a signed-off mode (``capture``, specification, Clocks and resets), and
+``eisack_scan_patterns.txt`` holds the stuck-at test of the final netlist. Each pattern is loaded through the
+chains, applied with one capture pulse and unloaded while the next one is loaded. ``test_mode`` and ``rst_n``
+stay high, and ``rx_clk`` and ``spi_sclk`` low, for the whole test. The capture inputs are ``rx_data``,
+``spi_cs_n`` and ``spi_mosi``, and the strobed outputs ``tx_data``, ``tx_clk``, ``irq`` and ``spi_miso``.
+
+Every tester cycle is 50 ns long, with the events of the table above. A pattern takes these cycles:
+
+#. Shift, 660 cycles with ``scan_en`` high. In cycle ``k`` (0 to 658) the ``load`` bit ``k`` of each chain is
+   driven on its ``rx_data`` pin, and the ``unload`` bit ``k`` of the pattern before is strobed on its
+   ``tx_data`` pin. ``clk`` is pulsed in cycles 1 to 659, so the bit driven in one cycle enters at the next.
+#. Capture, two cycles. In the first, ``scan_en`` falls and the capture inputs take the ``force`` levels, with
+   no pulse, and the outputs are strobed against ``measure``. In the second, ``clk`` is pulsed once and
+   nothing else changes. The SPI output register takes the falling edge of that pulse, after every other flop
+   has taken the rising edge.
+
+After the last pattern one more shift phase unloads it. ``scan_en`` changes only in cycles without a pulse, so
+the capture mode holds it at 0 and the shift mode at 1, each by case analysis.
+
+A strobe is masked (``X`` in the file) wherever the expected level depends on an SRAM output, since the
+memories are black boxes to the test and their outputs are registered into the flops behind them. The chains
+shorter than 659 flops take filler bits at the start of each load, and their unload positions beyond their
+length are masked.
 
 Memory BIST
 -----------

@@ -482,6 +482,12 @@ in an ECO stage. The last repair is needed because detailed routing took the fas
 the margin down to +29 ps. In run G the ECO added 748 hold buffers and resized 48 cells, and sign-off read
 +0.116 ns of hold at the fast corner in every mode.
 
+The flow does not time ``capture``, which was added in release 1.2 as an ECO on the routed database of release
+1.1. There every capture path met its checks, but the Gray write pointer and the SPI request toggle, which leave
+the trees behind the clock multiplexers for their synchronizers on the ``clk`` tree, had +0.089 ns of hold at
+the fast corner, below the flow's margin. The ECO puts one ``sg13g2_buf_1`` ahead of each of the five
+synchronizer inputs, which lifts them to +0.116 ns, and leaves every other path as it was.
+
 Coupling noise at the resets and test controls
 ----------------------------------------------
 
