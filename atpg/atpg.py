@@ -225,7 +225,8 @@ class Generator:
                                       (name, pin) in scan_pins))
                 new_patterns = []
                 owners = []
-                for fault, status, result in pool.imap_unordered(classify_fault, batch, chunksize=4):
+                # Results are taken in the order of the faults, so that the patterns repeat from run to run.
+                for fault, status, result in pool.imap(classify_fault, batch, chunksize=4):
                     if status == "crash":
                         raise SystemExit(f"FAIL SAT on fault {self.targets[fault]} crashed: {result}")
                     if status != "detected":
