@@ -104,6 +104,40 @@ The files below were compared between the packages of 1.0 and 1.1 built from the
    * - ``eisack_ir.txt``, ``eisack_ir_split.txt``, drop maps, ``eisack_timing*.txt``
      - the figures of the sign-off run of 1.1
 
+Changes from 1.1 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The files below were compared between the package of 1.1 (the layout of run J) and that of 1.2, both built in
+the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change
+   * - ``eisack.gds``
+     - five ``buf_1`` cells, their wires and the fill beside them, in two patches of the core. The release
+       record gives the XOR of the two streams by layer.
+   * - ``eisack.lef``
+     - the outline and all 47 pins are unchanged. A few obstructions of the routing layers follow the new wires.
+   * - ``eisack.v``
+     - five new ``sg13g2_buf_1`` (``capture_hold*``) ahead of the D pins of the first synchronizer stages of the
+       Gray write pointer and the SPI request toggle, and nothing else
+   * - ``eisack_*.lib``
+     - the same pins and arcs. No table value moves by more than 0.1 ps.
+   * - ``eisack_*.spef``
+     - extracted again from the new wires
+   * - ``eisack_func.sdc``, ``eisack_bist.sdc``, ``eisack_shift.sdc``, ``eisack_pad_order.csv``,
+       ``eisack_bist_sequence.txt``
+     - unchanged
+   * - ``eisack_capture.sdc``, ``eisack_scan_patterns.txt``, ``eisack_stuck_at_report.txt``
+     - new
+   * - ``eisack_scan_chains.txt``, ``eisack_scan_vectors.txt``
+     - written again from the final netlist of 1.2, and the same as in 1.1
+   * - ``eisack_ir.txt``, ``eisack_ir_split.txt``, drop maps, ``eisack_timing*.txt``
+     - the figures of the sign-off run of 1.2, with the capture mode in the timing reports
+
 Supplies and power
 ------------------
 

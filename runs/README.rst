@@ -2,7 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
-``make signoff SIGNOFF_FLAGS=--record`` (run J, the noise ECO's configuration). One row per run that decided something. Figures are from
+``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, run K for the capture
+ECO's). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -229,3 +230,45 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.2%
      - ``2026-12-21_release_1_1.rst``
+   * - capture mode on release 1.1's layout (slack, sdc, constrained, exceptions, crossings, clocks,
+       electrical)
+     - ``7b6c906``
+     - sign-off groups
+     - +0.807
+     - 0.00
+     - +0.089 in capture
+     - \-
+     - \-
+     - 56.2%
+     - ``2026-12-21_capture_eco.rst``
+   * - capture ECO trials: a general hold repair (1,439 buffers), then one cell ahead of each short end
+     - working build
+     - ECO
+     - +0.758
+     - 0.00
+     - +0.131 (router)
+     - \-
+     - 0
+     - 56.2%
+     - ``2026-12-21_capture_eco.rst``
+   * - partial runs on the capture ECO's layout (slack, frozen, electrical, sdc, constrained, exceptions,
+       crossings, clocks; lock, design, bench, coverage, mutants; gatesim)
+     - ``deec6eb``
+     - sign-off groups
+     - +0.807
+     - 0.00
+     - +0.116
+     - \-
+     - \-
+     - 56.2%
+     - ``2026-12-21_capture_eco.rst``
+   * - sign-off run K, release 1.2, ``make signoff`` from a clean checkout
+     - ``1a2b3e8``
+     - whole sign-off run, own checks, stuck-at test and hand-off package, ``SIGNOFF PASS``
+     - +0.807
+     - 0.00
+     - +0.116
+     - 17 edges, all with free tracks
+     - 0
+     - 56.2%
+     - ``2026-12-21_release_1_2.rst``

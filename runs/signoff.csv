@@ -35,3 +35,21 @@ eisack_eco1,setup_slack_ns,0.806926
 eisack_eco1,synth_cells,53894
 eisack_eco1,timed_endpoints,65397
 eisack_eco1,wire_length_um,3.31117e+06
+eisack_eco2,bench_capture_all_ns,1.24409e+06
+eisack_eco2,bench_cycles,94694
+eisack_eco2,bench_rx_cycles_per_word,3
+eisack_eco2,bench_tx_cycles_per_word,3
+eisack_eco2,cell_area_um2,1.16559e+06
+eisack_eco2,core_area_um2,3.10024e+06
+eisack_eco2,die_area_um2,6.19077e+06
+eisack_eco2,excepted_endpoints,872
+eisack_eco2,exceptions,18
+eisack_eco2,hold_slack_ns,0.116354
+eisack_eco2,max_delays_ns,8.5734
+eisack_eco2,multicycles,4
+eisack_eco2,period_ns,8.5734
+eisack_eco2,power_mw,60.0958
+eisack_eco2,setup_slack_ns,0.806926
+eisack_eco2,synth_cells,53894
+eisack_eco2,timed_endpoints,97722
+eisack_eco2,wire_length_um,3.31121e+06
