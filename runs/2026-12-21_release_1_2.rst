@@ -158,6 +158,12 @@ the stream of the working build. Besides the views it holds ``eisack_capture.sdc
 ``eisack_scan_patterns.txt`` (107 MB, 5,001 patterns) and ``eisack_stuck_at_report.txt``, the scan chain and
 flush files, the BIST sequence, the pad order, and the IR and timing reports with the drop maps of run K.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone with an empty ``HOME`` passed 20 of 20 steps on ``1a2b3e8`` in 18 minutes, while
+run K was building, and 20 of 20 on ``f5b9f63`` (the records of run K and the generator's order) in 15 minutes.
+
 Not run
 -------
 
