@@ -182,12 +182,91 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# GLITCH ANALYSIS
+# Coupling glitches on every net at risk and every clock net, on the extracted wires of a layout at the slow
+# and the fast corner. A corner's parasitics are the extraction with that corner's capacitance factor, the
+# same factors as in sign-off's corner parasitics. The router's timer gives each corner's slews and each
+# mode's constants, one session each. A net passes at 0.40 of the supply at every receiving pin.
+GLITCH_DIR ?= $(LAYOUT_DIR)/glitch
+GLITCH_CORNERS := slow fast
+GLITCH_MODES := func bist shift capture
+GLITCH_C_FACTOR_slow := 1.12
+GLITCH_C_FACTOR_fast := 0.88
+GLITCH_LIBERTY_slow = $(SLOW_LIB_FILES)
+GLITCH_LIBERTY_fast = $(FAST_LIB_FILES)
+GLITCH_WORKERS := 4
+GLITCH_RUN = python3 scripts/glitch.py --timing $(GLITCH_DIR) --modes $(GLITCH_MODES) --board eco/board.sdc \
+  --kit $(PDK_ROOT)/ihp-sg13g2 --workers $(GLITCH_WORKERS)
+
+.PHONY: glitch glitch_timing glitch_fails glitch_compare glitch_handoff
+glitch_timing: PNR_THREADS := 1
+glitch_timing: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef eco/glitch_timing.tcl eco/at_risk.tcl
+	@mkdir -p $(GLITCH_DIR) $(LOG_DIR)
+	$(foreach corner,$(GLITCH_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(GLITCH_C_FACTOR_$(corner)) PF/' \
+	  $(LAYOUT_DIR)/final.spef > $(GLITCH_DIR)/final_$(corner).spef && \
+	  grep -qx '\*C_UNIT $(GLITCH_C_FACTOR_$(corner)) PF' $(GLITCH_DIR)/final_$(corner).spef &&) true
+	@status=0; pids=""; \
+	$(foreach corner,$(GLITCH_CORNERS),$(foreach mode,$(GLITCH_MODES), \
+	  GLITCH_CORNER=$(corner) GLITCH_MODE=$(mode) GLITCH_DB=$(LAYOUT_DIR)/final.odb \
+	  GLITCH_SPEF=$(GLITCH_DIR)/final_$(corner).spef GLITCH_OUT=$(GLITCH_DIR)/$(corner)_$(mode).tsv \
+	  GLITCH_VICTIMS=$(GLITCH_DIR)/victims.tsv $(PNR_RUN) eco/glitch_timing.tcl \
+	  > $(GLITCH_DIR)/$(corner)_$(mode).log 2>&1 & pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(GLITCH_DIR)/*_*.log; do grep -q "^GLITCH TIMING" $$log || { echo "no table in $$log"; status=1; }; done; \
+	test $$status -eq 0
+
+glitch: glitch_timing scripts/glitch.py tools/glitch_spice.py
+	@status=0; pids=""; \
+	$(foreach corner,$(GLITCH_CORNERS),$(GLITCH_RUN) --spef $(GLITCH_DIR)/final_$(corner).spef --corner $(corner) \
+	  --liberty $(GLITCH_LIBERTY_$(corner)) --work $(GLITCH_DIR)/work --report $(GLITCH_DIR)/$(corner).json \
+	  > $(GLITCH_DIR)/$(corner).txt 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(foreach corner,$(GLITCH_CORNERS),$(GLITCH_DIR)/$(corner).txt) | tee $(LOG_DIR)/glitch.log; \
+	test $$status -eq 0
+
+# The failing case is a copy of the fast corner's parasitics of release 1.2 in which the coupling of one
+# scan_en net to its fastest neighbour is fifteen times as large. That net alone must fail.
+GLITCH_CASE_NET := net5520
+GLITCH_CASE_AGGRESSOR := _043342_
+GLITCH_CASE_FACTOR := 15
+glitch_fails: scripts/spef_raise.py scripts/glitch.py tools/glitch_spice.py
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/spef_raise.py $(GLITCH_DIR)/final_fast.spef --net $(GLITCH_CASE_NET) \
+	  --aggressor $(GLITCH_CASE_AGGRESSOR) --factor $(GLITCH_CASE_FACTOR) --out $(GLITCH_DIR)/raised_fast.spef
+	! $(GLITCH_RUN) --spef $(GLITCH_DIR)/raised_fast.spef --corner fast --liberty $(GLITCH_LIBERTY_fast) \
+	  --nets $(GLITCH_CASE_NET) --work $(GLITCH_DIR)/work_raised --report $(GLITCH_DIR)/raised.json \
+	  > $(LOG_DIR)/glitch_fails.log 2>&1
+	cat $(LOG_DIR)/glitch_fails.log
+	grep -qx "GLITCH FAIL fast: 1 net(s) over 0.4 of the supply" $(LOG_DIR)/glitch_fails.log
+
+# The router's coupling estimate under the constraints of the layout's own release, without the board's
+# drivers, set beside the analysis net by net. It runs after make glitch on the same layout.
+glitch_compare: NOISE_SDC :=
+glitch_compare: scripts/glitch_compare.py scripts/glitch.py tools/glitch_spice.py
+	@mkdir -p $(LOG_DIR)
+	NOISE_DB=$(LAYOUT_DIR)/final.odb NOISE_SPEF=$(LAYOUT_DIR)/final.spef NOISE_LIST_FILE=$(GLITCH_DIR)/estimate.tsv \
+	  $(NOISE_RUN) > $(LOG_DIR)/glitch_estimate.log 2>&1 || true
+	grep -E "^NOISE (PASS|FAIL)" $(LOG_DIR)/glitch_estimate.log
+	names=$$(python3 scripts/glitch_compare.py --estimate $(GLITCH_DIR)/estimate.tsv \
+	  --victims $(GLITCH_DIR)/victims.tsv --list) && test -n "$$names" && \
+	$(foreach corner,$(GLITCH_CORNERS),{ $(GLITCH_RUN) --spef $(GLITCH_DIR)/final_$(corner).spef --corner $(corner) \
+	  --liberty $(GLITCH_LIBERTY_$(corner)) --nets $$names --work $(GLITCH_DIR)/work_flagged \
+	  --report $(GLITCH_DIR)/flagged_$(corner).json > $(GLITCH_DIR)/flagged_$(corner).txt 2>&1 || test $$? -eq 1; } &&) true
+	python3 scripts/glitch_compare.py --estimate $(GLITCH_DIR)/estimate.tsv \
+	  --reports $(foreach corner,$(GLITCH_CORNERS),$(GLITCH_DIR)/$(corner).json) \
+	  --peaks $(foreach corner,$(GLITCH_CORNERS),$(GLITCH_DIR)/flagged_$(corner).json) --table $(GLITCH_DIR)/compare.txt
+
+glitch_handoff:
+	@mkdir -p $(HANDOFF_DIR)
+	cat $(foreach corner,$(GLITCH_CORNERS),$(GLITCH_DIR)/$(corner).txt) > $(HANDOFF_DIR)/$(DESIGN_NAME)_glitch.txt
+
 # SIGN-OFF
 # make signoff builds the chip from a clean checkout to GDS, applies the noise ECO and the scan capture ECO, and
 # signs off the capture ECO's layout: the sign-off run of its configuration, the project's own checks on its
 # layout, the noise check with its failing case, the clock-cell drop against run H's, the stuck-at patterns
 # with their replay and its failing case, the bench in four states, the hand-off package from its database,
-# and an XOR of the two ECOs' streams by layer. make signoff_eco1 and make signoff_chip sign off the layouts
+# an XOR of the two ECOs' streams by layer, and the glitch analysis with its failing case and its report in
+# the package. The glitch analysis then runs on the layout of 1.0 beside the router's estimate. make signoff_eco1 and make signoff_chip sign off the layouts
 # of release 1.1 and release 1.0 with their own configurations. The own checks run even when the sign-off run
 # fails, and a target fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 ECO2_MODES := func bist shift capture
@@ -203,6 +282,8 @@ signoff:
 	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO2_DIR) || status=1; \
 	$(MAKE) --no-print-directory bench_four_state || status=1; \
 	$(MAKE) --no-print-directory eco2_xor || status=1; \
+	$(MAKE) --no-print-directory glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO2_DIR) || status=1; \
+	$(MAKE) --no-print-directory glitch glitch_compare LAYOUT_DIR=$(RESULTS_DIR) || status=1; \
 	exit $$status
 
 signoff_eco1:
