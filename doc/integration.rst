@@ -9,9 +9,11 @@ in the specification (`Eisack-PJA specification`, Floorplan).
 Hand-off package
 ----------------
 
-Release 1.2 is the chip of release 1.1 with the scan capture ECO applied to its routed database
-(specification, Timing closure), and release 1.1 is that of release 1.0 with the noise ECO (specification,
-Coupling noise at the resets and test controls). ``make signoff`` builds the package of 1.2 into
+Release 1.3 is the layout of release 1.2, signed off again with the glitch analysis (specification, Glitch
+analysis), so its package is that of 1.2 with the glitch report added. Release 1.2 is the chip of release
+1.1 with the scan capture ECO applied to its routed database (specification, Timing closure), and release
+1.1 is that of release 1.0 with the noise ECO (specification, Coupling noise at the resets and test
+controls). ``make signoff`` builds the package of 1.3 into
 ``build/eisack_eco2/handoff``, ``make signoff_eco1`` that of 1.1 into ``build/eisack_eco1/handoff``, and
 ``make signoff_chip`` that of 1.0 into ``build/eisack/handoff``. The views and the tester files come from the
 final routed database of the layout. The IR and timing reports are read
@@ -64,6 +66,9 @@ from the reports of the sign-off run in the same make call (``make handoff_repor
        slack of each port budget by interface
    * - ``eisack_timing_paths.txt``
      - the three worst paths of each check in every mode and corner, as sign-off reported them
+   * - ``eisack_glitch.txt``
+     - the coupling glitch on every net at risk and every clock net at the slow and fast corners, by group,
+       with the worst nets and their aggressors (specification, Glitch analysis). In the package of 1.3 only.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
@@ -161,7 +166,10 @@ the board's drivers, so the board must:
 - drive ``rst_n`` and ``spi_cs_n`` from push-pull outputs of 50 ohm or less, such as a reset supervisor and
   the SPI host, never from an open-drain line with a pull-up alone.
 
-The tester drives ``test_mode`` and ``scan_en`` in the scan test below.
+The tester drives ``test_mode`` and ``scan_en`` in the scan test below, and the glitch analysis takes its
+drivers at 50 ohm or less as well. With these drivers the pad's own level shifter holds the core side of each
+input (about 1 kohm at the slow corner), and every net behind the pads stays below 0.40 of the supply
+(specification, Glitch analysis).
 
 Board timing
 ------------

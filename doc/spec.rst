@@ -591,8 +591,96 @@ We take 0.40 of the supply as the glitch that these pins tolerate. It is the low
 flips a state. The transient figures are higher but depend on width, clock phase and load, so they are not
 used. ``SCE`` is sampled at the clock edge, but we hold it to the same figure.
 
+Glitch analysis
+~~~~~~~~~~~~~~~
+
+``make glitch`` measures the coupling glitch on the extracted wires of a layout (``scripts/glitch.py``, with
+the circuit simulator's commands in ``tools/``). It runs at the slow and the fast corner, in about two
+minutes on eight cores.
+
+Victims are every net at risk and every net of the clock trees, where a glitch is a false edge. The clock
+nets are found from each register, latch, clock gate and SRAM clock pin back through buffers, inverters,
+clock gates and the inputs of the clock multiplexers to the pad, with the forwarded clock's way from its
+register to the ``tx_clk`` pad. Release 1.2 has 3,371 nets at risk and 2,767 clock nets (2,686 of ``clk``,
+47 of ``rx_clk``, 33 of ``spi_sclk`` and one of ``tx_clk``). Each victim is analyzed in ``func``, ``bist``,
+``shift`` and ``capture``. Where the mode's case analysis holds it (the ``test_mode`` and ``scan_en`` trees),
+it is analyzed at that level, and otherwise at both levels: the reset trees, and the clock nets between their
+edges.
+
+- Parasitics. The extraction of the final layout, with its capacitance scaled by 1.12 at the slow corner and
+  0.88 at the fast corner, the factors of sign-off's corner parasitics. Couplings below 0.1 fF are grounded
+  by the extraction.
+- Aggressors. Every net coupled to the victim switches at once, toward the side that pushes the victim off
+  its level, as a ramp with the fastest slew at its driver in that corner and mode. The libraries give slews
+  between 20% and 80% of the supply, so the ramp is the slew divided by 0.6. All ramps end at the same
+  instant. A net that the mode's case analysis holds does not switch, and no timing window or logic relation
+  removes any other.
+- Holding driver. The driving cell is simulated from the kit's transistor netlist with the corner's device
+  models (slow: ``mos_ss``, 1.08 V, 125 C; fast: ``mos_ff``, 1.32 V, -40 C), once per cell type, output level
+  and corner. A gate is held by every input vector that gives the level, a flop by a clock or a reset, a
+  clock gate by its clock, and the weakest holding state is taken. An input pad's core output is held by the
+  pad's own level shifter, with the pad driven as ``eco/board.sdc`` states: the test inputs strapped to
+  ground and ``rst_n`` and ``spi_cs_n`` at 50 ohm, and the tester at 50 ohm where a test mode holds
+  ``test_mode`` or ``scan_en`` high. The holding resistance is the chord from the level to 0.40 of the supply.
+  A held output's current grows more slowly the further it is pushed, so the chord gives less current than
+  the cell, at every deviation up to the target.
+- Bound. Every net gets ``(R_hold + R_wire) x sum(C_c / t_ramp)`` in units of the supply, where ``R_wire`` is
+  the largest resistance from the driver to a receiving pin. A ramp that never ends drives an RC tree to
+  this steady state, and a finite ramp stays below it.
+- Simulation. Every net whose bound exceeds 0.20, and the 100 worst by bound at least, is simulated at each
+  corner. The deck holds the victim's extracted resistors and capacitors, the receiving pins' capacitance
+  from the corner's libraries, the holding driver's transistors in its holding state, and the aggressors as
+  ramps. Each different level and set of switching aggressors among the four modes is one case. The peak is
+  the largest deviation from the quiet level at any receiving pin, and the width is taken at half the peak.
+- Passed-on glitch. A driver may itself receive a glitch. Every driving cell type is pushed at its inputs by
+  the largest glitch of the analysis, and the largest DC change at its output is added to every net's figure.
+
+A net passes when its peak, or its bound where it was not simulated, with the passed-on glitch added, is
+0.40 of the supply or less. The clock nets are held to the same figure, although the gain point of the clock
+pins was not simulated. Every peak must also lie below its bound. The check fails on a victim missing from
+the parasitics, a driver without a transistor netlist, a receiving pin without capacitance or not reached by
+the wire's resistors, a holding state that does not settle at its level, or a simulation that does not
+finish. ``make glitch_fails`` raises the coupling of one ``scan_en`` net (``net5520``) to its fastest
+neighbour fifteen times in a copy of the fast corner's parasitics, and that net must fail.
+
+Holding resistance of the drivers of victims, low and high level (ohm):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cell
+     - slow corner
+     - fast corner
+   * - ``buf_1``, ``inv_1``, ``mux2_1``, ``slgcp_1``, ``sdfrbpq_1``
+     - 3,344 to 3,350 / 4,228 to 4,239
+     - 1,383 to 1,384 / 1,754 to 1,756
+   * - ``buf_2``, ``inv_2``, ``and2_2``, ``mux2_2``
+     - 1,671 to 1,676 / 2,112 to 2,121
+     - 691 to 692 / 874 to 877
+   * - ``buf_4``, ``inv_4``
+     - 832 to 836 / 1,045 to 1,051
+     - 345 / 436 to 437
+   * - ``buf_8``, ``inv_8``
+     - 415 to 417 / 525 to 529
+     - 172 to 173 / 219
+   * - ``buf_16``, ``inv_16``
+     - 208 to 209 / 262 to 264
+     - 86 / 109 to 110
+   * - ``IOPadIn`` core output
+     - 779 / 1,038
+     - 334 / 427
+
+The result on the final layouts of release 1.2 and, for comparison, release 1.0 is in the record of the
+glitch analysis in ``runs/``. Every net of both layouts lies below 0.40 of the supply at both corners. The
+worst peak of 1.2 is 0.210 on ``net5520``, a ``scan_en`` net behind an ``inv_1`` (slow corner, 0.30 ns wide),
+and no driver passes on more than 0.0002 of the supply.
+
 Coupling estimate
 ~~~~~~~~~~~~~~~~~
+
+The glitch analysis above is the check from release 1.3 on. Before it, the router's coupling estimate was
+the only reading, and it decided the noise ECO of release 1.1.
 
 The router's coupling estimate flags nets ahead of set and reset pins that switching neighbours could flip,
 with the share of the supply by which they may move. It names only the worst net and gives no figure below

@@ -702,8 +702,12 @@ def summary(report):
     lines.append(f"  {'group':<44}{'nets':>6}{'by bound':>9}{'simulated':>10}{'worst bound':>12}{'worst peak':>11}"
                  f"{'width ns':>9}  net")
     for group, members in sorted(by_group.items()):
-        group = group.replace("register u_core.u_clock_reset.u_", "").replace("stage_last$_DFF_PN0_", "")
-        group = group.replace("clock u_core.u_tx_scramble.tx_clk$_DFF_PN0_", "clock tx_clk")
+        if "rx_reset_synchronizer" in group:
+            group = "rx_clk reset tree"
+        elif "reset_synchronizer" in group:
+            group = "clk reset tree"
+        elif group.startswith("clock") and "tx_clk" in group:
+            group = "clock tx_clk"
         simulated = [net for net in members if "peak" in net]
         worst_bound = max(net["bound"] for net in members)
         worst = max(simulated, key=lambda net: net["peak"]) if simulated else None
