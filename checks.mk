@@ -205,14 +205,17 @@ glitch_timing: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef eco/glitch_timin
 	$(foreach corner,$(GLITCH_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(GLITCH_C_FACTOR_$(corner)) PF/' \
 	  $(LAYOUT_DIR)/final.spef > $(GLITCH_DIR)/final_$(corner).spef && \
 	  grep -qx '\*C_UNIT $(GLITCH_C_FACTOR_$(corner)) PF' $(GLITCH_DIR)/final_$(corner).spef &&) true
+	rm -f $(GLITCH_DIR)/victims.tsv $(GLITCH_DIR)/*_*.tsv $(GLITCH_DIR)/*_*.log
 	@status=0; pids=""; \
 	$(foreach corner,$(GLITCH_CORNERS),$(foreach mode,$(GLITCH_MODES), \
 	  GLITCH_CORNER=$(corner) GLITCH_MODE=$(mode) GLITCH_DB=$(LAYOUT_DIR)/final.odb \
 	  GLITCH_SPEF=$(GLITCH_DIR)/final_$(corner).spef GLITCH_OUT=$(GLITCH_DIR)/$(corner)_$(mode).tsv \
-	  GLITCH_VICTIMS=$(GLITCH_DIR)/victims.tsv $(PNR_RUN) eco/glitch_timing.tcl \
+	  $(if $(filter slow_func,$(corner)_$(mode)),GLITCH_VICTIMS=$(GLITCH_DIR)/victims.tsv) \
+	  $(PNR_RUN) eco/glitch_timing.tcl \
 	  > $(GLITCH_DIR)/$(corner)_$(mode).log 2>&1 & pids="$$pids $$!";)) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for log in $(GLITCH_DIR)/*_*.log; do grep -q "^GLITCH TIMING" $$log || { echo "no table in $$log"; status=1; }; done; \
+	test $$(wc -l < $(GLITCH_DIR)/victims.tsv) -gt 1 || { echo "no victims"; status=1; }; \
 	test $$status -eq 0
 
 glitch: glitch_timing scripts/glitch.py tools/glitch_spice.py

@@ -60,7 +60,11 @@ close $out
 # VICTIMS
 # The nets at risk by their group, and every net of a clock tree: from each register, latch, clock gate and
 # SRAM clock pin back through buffers, inverters, clock gates and the inputs of the clock multiplexers to a
-# pad, and the forwarded clock's way from its register to the pad.
+# pad, and the forwarded clock's way from its register to the pad. One session of the set writes them.
+if {![info exists ::env(GLITCH_VICTIMS)]} {
+  puts "GLITCH TIMING $corner $mode written"
+  exit
+}
 source eco/at_risk.tcl
 
 set clock_pins {CLK GATE_N A_CLK}
