@@ -235,6 +235,7 @@ module eisack_tb;
   logic rx_clk_own = 0;
   logic rx_clk_loop = 0;
   bit [15:0] own_previous = 0;
+  longint rx_frame_start_cycle = 0;   // cycle of the first word of the own line's frame
   bit record_counts = 0;
   count_record records[TRIBUTARIES];
   initial for (int t = 0; t < TRIBUTARIES; t++) records[t] = new();
@@ -264,6 +265,9 @@ module eisack_tb;
     bit [31:0] pair;
     if (!own_line_run) return;
     own_line.stamp = cycle;
+    // The frame start is taken in the process that moves the line. A block of its own on the same clk edge
+    // would race this one, and the two simulators order such blocks differently.
+    if (own_line.row == 0 && own_line.column == 0) rx_frame_start_cycle = cycle;
     word = own_line.build_word();
     pair = {own_previous, word};
     rx_data = bit_offset == 0 ? word : 16'(pair >> bit_offset);
@@ -272,9 +276,10 @@ module eisack_tb;
   endfunction
 
   // Locked to clk, rx_clk rises on a falling clk edge and falls 1.5 cycles later, so the line adds no time
-  // steps of its own to the simulation.
+  // steps of its own to the simulation. The block waits for edges because Verilator runs an always @(clk)
+  // once at time zero, where it raised rx_clk before the first clk edge.
   int own_phase = 0;
-  always @(clk) begin
+  always @(posedge clk or negedge clk) begin
     if (source_mode == SOURCE_OWN && rx_ppm == 0.0) begin
       if (clk) own_phase = own_phase == 2 ? 0 : own_phase + 1;
       if (!rx_clock_run) rx_clk_own = 0;
@@ -697,9 +702,6 @@ module eisack_tb;
     if (f - FRAME_CYCLES + offset > cycle) wait_until(f - FRAME_CYCLES + offset);
     else wait_until(f + offset);
   endtask
-
-  longint rx_frame_start_cycle = 0;
-  always @(posedge clk) if (own_line.row == 0 && own_line.column == 0) rx_frame_start_cycle = cycle;
 
   // Waits for a position of the own line, in cycles after its frame start.
   task automatic wait_rx_position(longint offset);
