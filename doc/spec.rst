@@ -585,11 +585,50 @@ figures the smallest glitch of that width at half height that upsets the cell.
      - 0.78 / 0.63
      - 0.66 / 0.56
      - 0.55 / 0.51
+   * - ``sdfrbpq_1`` ``CLK``, quiet low
+     - 0.44 / 0.44
+     - 0.50 / 0.50
+     - 0.89 / 0.70
+     - 0.72 / 0.61
+     - 0.59 / 0.55
+   * - ``sdfrbpq_1`` ``CLK``, quiet high
+     - 0.43 / 0.43
+     - 0.49 / 0.49
+     - 0.99 / 0.71
+     - 0.74 / 0.61
+     - 0.59 / 0.54
+   * - ``slgcp_1`` ``CLK``, quiet low
+     - 0.43 / 0.42
+     - 0.50 / 0.50
+     - 0.80 / 0.64
+     - 0.68 / 0.58
+     - 0.58 / 0.53
+   * - ``slgcp_1`` ``CLK``, quiet high
+     - 0.44 / 0.43
+     - 0.50 / 0.50
+     - 0.80 / 0.65
+     - 0.68 / 0.58
+     - 0.57 / 0.53
+   * - ``buf_8`` ``A``, clock tree, quiet low
+     - 0.44 / 0.44
+     - 0.50 / 0.51
+     - 0.77 / 0.64
+     - 0.66 / 0.59
+     - 0.57 / 0.54
+   * - ``inv_4`` ``A``, clock tree, quiet low / high
+     - 0.44 / 0.44, 0.43 / 0.43
+     - 0.50 / 0.51, 0.50 / 0.49
+     - 0.51 / 0.48, 0.50 / 0.48
+     - 0.49 / 0.48, 0.48 / 0.47
+     - 0.48 / 0.48, 0.47 / 0.47
 
 We take 0.40 of the supply as the glitch that these pins tolerate. It is the lowest gain point, 0.41 on
 ``RESET_B`` at the fast corner, rounded down. Below it the first stage attenuates, so no glitch of any width
 flips a state. The transient figures are higher but depend on width, clock phase and load, so they are not
-used. ``SCE`` is sampled at the clock edge, but we hold it to the same figure.
+used. ``SCE`` is sampled at the clock edge, but we hold it to the same figure. The clock pins hold the clock
+nets to it too. Their transient figures count a move of 0.1 of the supply at the cell's output as an upset,
+so the ``inv_4`` row, whose output is its first stage, is lower than the others, and a glitch on the clock
+gate's ``CLK`` only passes through to ``GCLK`` while the gate is open.
 
 Glitch analysis
 ~~~~~~~~~~~~~~~
@@ -636,8 +675,8 @@ edges.
   the largest glitch of the analysis, and the largest DC change at its output is added to every net's figure.
 
 A net passes when its peak, or its bound where it was not simulated, with the passed-on glitch added, is
-0.40 of the supply or less. The clock nets are held to the same figure, although the gain point of the clock
-pins was not simulated. Every peak must also lie below its bound. The check fails on a victim missing from
+0.40 of the supply or less. The clock nets are held to the same figure, since the clock pins' gain points
+are 0.42 to 0.44. Every peak must also lie below its bound. The check fails on a victim missing from
 the parasitics, a driver without a transistor netlist, a receiving pin without capacitance or not reached by
 the wire's resistors, a holding state that does not settle at its level, or a simulation that does not
 finish. ``make glitch_fails`` raises the coupling of one ``scan_en`` net (``net5520``) to its fastest

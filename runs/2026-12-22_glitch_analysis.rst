@@ -165,7 +165,7 @@ Not done
 - No simulation was made to fail to converge, so that path of the check was not seen to fail.
 - The aggressors are ideal ramps with the fastest slew at their drivers, and their own wires are left out.
   This overstates their edge at the victim.
-- The clock pins' own gain point was not simulated. The clock nets are held to 0.40, and their worst peak is
-  0.121.
+- The clock pins' gain points were simulated afterwards (``make receiver_glitch``, specification, Tolerated
+  glitch): 0.42 to 0.44, above the 0.40 to which the clock nets are held. Their worst peak is 0.121.
 - The corner parasitics scale the capacitance of one extraction (1.12 and 0.88), as sign-off's corner
   files do, and keep its resistance.

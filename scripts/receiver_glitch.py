@@ -46,6 +46,10 @@ RESET = dict(pin="RESET_B", quiet=1, stages=("net2", "net6", "dbbb"), dc_node=("
              nodeset=FLOP_ONE)
 CLOCK_LOW = {"CLK": 0, "D": 1, "SCD": 0, "SCE": 0}
 CLOCK_HIGH = {**CLOCK_LOW, "CLK": 1}
+DATA_ONE = {"D": 1, "SCD": 0, "SCE": 0, "RESET_B": 1}
+MASTER_ONE = {**FLOP_ZERO, "net4": 1, "net6": 0}  # slave still holds Q=0
+FLOP_CLOCK = dict(pin="CLK", levels=DATA_ONE, stages=("clkneg",), tran_node=("q", 0, "state"))
+GATE_CLOCK = dict(pin="CLK", levels={"GATE": 1, "SCE": 0}, stages=("clkb", "net5"))
 
 # The scan input stage and master latch of sdfrbpq_2 are those of sdfrbpq_1, so SCE is run on sdfrbpq_1 only.
 CASES = [
@@ -67,8 +71,22 @@ CASES = [
          ("x", 0, "output")),
     Case("buf_4 A, reset tree", "sg13g2_buf_4", "A", 1, {}, ("net1",), ("x", 1), ("x", 1, "output")),
     Case("buf_8 A, reset tree", "sg13g2_buf_8", "A", 1, {}, ("net1",), ("x", 1), ("x", 1, "output")),
+
+    # Clock pins
+    Case("sdfrbpq_1 CLK, quiet low", "sg13g2_sdfrbpq_1", quiet=0, dc_node=("q", 0), nodeset=MASTER_ONE,
+         **FLOP_CLOCK),
+    # With CLK quiet high the glitch flips the master, and Q follows only when CLK returns.
+    Case("sdfrbpq_1 CLK, quiet high", "sg13g2_sdfrbpq_1", quiet=1, dc_node=("net4", 0), nodeset=FLOP_ZERO,
+         **FLOP_CLOCK),
+    Case("slgcp_1 CLK, quiet low", "sg13g2_slgcp_1", quiet=0, dc_node=("gclk", 0), tran_node=("gclk", 0, "output"),
+         **GATE_CLOCK),
+    Case("slgcp_1 CLK, quiet high", "sg13g2_slgcp_1", quiet=1, dc_node=("gclk", 1), tran_node=("gclk", 1, "output"),
+         nodeset={"net6": 0, "int_gate": 1}, **GATE_CLOCK),
+    Case("inv_4 A, clock tree low", "sg13g2_inv_4", "A", 0, {}, ("y",), ("y", 1), ("y", 1, "output")),
+    Case("inv_4 A, clock tree high", "sg13g2_inv_4", "A", 1, {}, ("y",), ("y", 0), ("y", 0, "output")),
+    Case("buf_8 A, clock tree low", "sg13g2_buf_8", "A", 0, {}, ("net1",), ("x", 0), ("x", 0, "output")),
 ]
-OUTPUTS = ("q", "x", "gclk")
+OUTPUTS = ("q", "x", "y", "gclk")
 
 
 class Failure(Exception):
