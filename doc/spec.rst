@@ -711,9 +711,9 @@ Holding resistance of the drivers of victims, low and high level (ohm):
      - 334 / 427
 
 The result on the final layouts of release 1.2 and, for comparison, release 1.0 is in the record of the
-glitch analysis in ``runs/``. Every net of both layouts lies below 0.40 of the supply at both corners. The
-worst peak of 1.2 is 0.210 on ``net5520``, a ``scan_en`` net behind an ``inv_1`` (slow corner, 0.30 ns wide),
-and no driver passes on more than 0.0002 of the supply.
+glitch analysis in ``runs/``. Every net of both layouts lies below 0.40 of the supply at both corners. In the
+release run of 1.3 (run L) the worst peak of 1.2 is 0.210 on ``net5520``, a ``scan_en`` net behind an
+``inv_1`` (slow corner, 0.30 ns wide), and no driver passes on more than 0.0002 of the supply.
 
 Coupling estimate
 ~~~~~~~~~~~~~~~~~

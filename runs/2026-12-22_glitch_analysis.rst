@@ -8,6 +8,7 @@ glitch analysis (specification, Glitch analysis) measures it on the extracted wi
 models. We ran ``make glitch`` on the final layouts of release 1.2 (``build/eisack_eco2``, the database of run
 K) and of release 1.0 (``build/eisack``), and ``make glitch_compare`` on 1.0, with the scripts of commit
 ``304b1d3`` and the group labels of the release commit. Each layout took about two minutes for both corners.
+Run L, the release run of 1.3, gave the same figures and tables line for line.
 
 Result
 ------

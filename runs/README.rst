@@ -2,8 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
-``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, run K for the capture
-ECO's). One row per run that decided something. Figures are from
+``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
+ECO's, which wrote the same figures). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -272,3 +272,23 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.2%
      - ``2026-12-21_release_1_2.rst``
+   * - glitch analysis of the final layouts of 1.0 and 1.2, and the router's estimate on 1.0
+     - ``304b1d3``
+     - ``make glitch``, ``make glitch_compare``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22_glitch_analysis.rst``
+   * - sign-off run L, release 1.3, ``make signoff`` from a clean checkout
+     - ``9327dad``
+     - whole sign-off run, own checks, stuck-at test, glitch analysis and hand-off package, ``SIGNOFF PASS``
+     - +0.807
+     - 0.00
+     - +0.116
+     - 17 edges, all with free tracks
+     - 0
+     - 56.2%
+     - ``2026-12-22_release_1_3.rst``
