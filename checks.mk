@@ -228,7 +228,7 @@ glitch: glitch_timing scripts/glitch.py tools/glitch_spice.py
 	test $$status -eq 0
 
 # The failing case is a copy of the fast corner's parasitics of release 1.2 in which the coupling of one
-# scan_en net to its fastest neighbour is fifteen times as large. That net alone must fail.
+# scan_en net to its largest aggressor (58 ps slew) is fifteen times as large. That net alone must fail.
 GLITCH_CASE_NET := net5520
 GLITCH_CASE_AGGRESSOR := _043342_
 GLITCH_CASE_FACTOR := 15

@@ -679,8 +679,9 @@ A net passes when its peak, or its bound where it was not simulated, with the pa
 are 0.42 to 0.44. Every peak must also lie below its bound. The check fails on a victim missing from
 the parasitics, a driver without a transistor netlist, a receiving pin without capacitance or not reached by
 the wire's resistors, a holding state that does not settle at its level, or a simulation that does not
-finish. ``make glitch_fails`` raises the coupling of one ``scan_en`` net (``net5520``) to its fastest
-neighbour fifteen times in a copy of the fast corner's parasitics, and that net must fail.
+finish. ``make glitch_fails`` makes the coupling of one ``scan_en`` net (``net5520``) to its largest
+aggressor, of 58 ps slew, fifteen times as large in a copy of the fast corner's parasitics, and that net must
+fail.
 
 Holding resistance of the drivers of victims, low and high level (ohm):
 

@@ -159,6 +159,13 @@ start is now taken where the word is built (``tb/README.rst``). The record compa
 input: with one captured word flipped in a copy of the bench, both simulators printed ``BENCH FAIL capture:
 channel 2 record differs from the model``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone with an empty ``HOME`` passed 20 of 20 steps on ``d2d5b2f`` (the glitch analysis,
+before the bench fix) in 20 minutes, on the release commit ``9327dad`` in 17 and on ``9170024`` (the records of
+run L) in 14.
+
 Not run
 -------
 
