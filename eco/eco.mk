@@ -56,3 +56,61 @@ eco2_xor: $(ECO_DIR)/$(DESIGN_NAME).gds $(ECO2_DIR)/$(DESIGN_NAME).gds scripts/g
 	$(LAYOUT_EDITOR_RUN) -r scripts/gds_xor.py -rd first=$(ECO_DIR)/$(DESIGN_NAME).gds \
 	  -rd second=$(ECO2_DIR)/$(DESIGN_NAME).gds -rd threads=4 -rd report=$(ECO2_DIR)/xor.txt 2>&1 | tee $(LOG_DIR)/eco2_xor.log
 	test -s $(ECO2_DIR)/xor.txt
+
+# DECAP ECO
+# The ECO on the scan capture ECO's routed database puts decaps into every free site. Its results stand in a
+# folder of its own.
+ECO3_NAME := eisack_eco3
+ECO3_DIR := build/$(ECO3_NAME)
+ECO3_FILES := $(ECO3_DIR)/final.odb $(ECO3_DIR)/final.def $(ECO3_DIR)/final.v $(ECO3_DIR)/final.spef
+
+.PHONY: eco_decap
+eco_decap: $(ECO3_DIR)/final.odb
+
+$(ECO3_DIR)/decap.stamp: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef eco/decap.tcl constraints/capture.sdc \
+  $(FLOW_COMMON) $(TYP_LIB_FILES) FORCE
+	$(stamp)
+
+$(ECO3_FILES) &: $(ECO3_DIR)/decap.stamp
+	START_DIR=$(ECO2_DIR) ECO_DIR=$(ECO3_DIR) $(PNR_RUN) eco/decap.tcl 2>&1 | tee $(LOG_DIR)/eco_decap.log
+
+$(ECO3_FILES): private PNR_THREADS := $(ROUTE_THREADS)
+
+# Between the streams of release 1.2 and of the decap ECO
+.PHONY: eco3_xor
+eco3_xor: $(ECO2_DIR)/$(DESIGN_NAME).gds $(ECO3_DIR)/$(DESIGN_NAME).gds scripts/gds_xor.py
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT_EDITOR_RUN) -r scripts/gds_xor.py -rd first=$(ECO2_DIR)/$(DESIGN_NAME).gds \
+	  -rd second=$(ECO3_DIR)/$(DESIGN_NAME).gds -rd threads=4 -rd report=$(ECO3_DIR)/xor.txt 2>&1 | tee $(LOG_DIR)/eco3_xor.log
+	test -s $(ECO3_DIR)/xor.txt
+
+# PLACEMENT TRIAL
+# Decaps on scratch copies of the release 1.2 database: put in as fill after routing, and with every net that
+# has Metal1 over a decap's outline routed again. Each gets its stream and sign-off's checks in a folder of
+# its own: the routing check, and the placement, size and power figures for the first, and the rule decks
+# and LVS for the second. The first case's stream is the ECO's whenever no net meets a decap, and the
+# eco3_trial_stream target compares the two, so that the whole sign-off run of the ECO gives its decks.
+TRIAL_DIR := build/decap_trial
+TRIAL_CASES := fill rerouted
+trial_mode_fill := none
+trial_mode_rerouted := over
+trial_checks_fill := placement,size,routing,power
+trial_checks_rerouted := routing,drc,lvs
+
+.PHONY: decap_trial
+decap_trial: $(foreach case,$(TRIAL_CASES),$(TRIAL_DIR)/$(case)/signoff.txt)
+
+$(TRIAL_DIR)/%/final.def: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef eco/decap.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	START_DIR=$(ECO2_DIR) ECO_DIR=$(@D) DECAP_REROUTE=$(trial_mode_$*) $(PNR_RUN) eco/decap.tcl 2>&1 | \
+	  tee $(LOG_DIR)/decap_trial_$*.log
+
+$(TRIAL_DIR)/%/signoff.txt: $(TRIAL_DIR)/%/$(DESIGN_NAME).gds
+	signoff run signoff/$(ECO3_NAME).toml -D results=$(TRIAL_DIR)/$* --only $(trial_checks_$*) \
+	  --out $(TRIAL_DIR)/$*/signoff 2>&1 | tee $@.new
+	mv $@.new $@
+
+.PHONY: eco3_trial_stream
+eco3_trial_stream: $(TRIAL_DIR)/fill/$(DESIGN_NAME).gds $(ECO3_DIR)/$(DESIGN_NAME).gds
+	sha256sum $^
+	cmp $^
