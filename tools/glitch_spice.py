@@ -89,3 +89,53 @@ def transient(kit, folder, name, circuit, probes, stop_ns, step_ns):
     if len(times) < 10:
         raise SimulationError(f"{data}: only {len(times)} time points")
     return times, waves
+
+
+def ac(kit, folder, name, circuit, probes, start_hz, stop_hz, points):
+    """Runs one AC sweep, points per decade from start to stop, and returns the frequencies in Hz and each
+    probe's complex value."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    if not (folder / ".spiceinit").exists():
+        shutil.copy(Path(kit) / "libs.tech/ngspice/.spiceinit", folder / ".spiceinit")
+    data = folder / f"{name}.data"
+    data.unlink(missing_ok=True)
+    sweep = f"lin 1 {start_hz} {stop_hz}" if start_hz == stop_hz else f"dec {points} {start_hz} {stop_hz}"
+    deck = circuit + [
+        f".ac {sweep}",
+        ".control",
+        "set wr_singlescale",
+        "set wr_vecnames",
+        "option numdgt=9",
+        "run",
+        f"wrdata {data.name} {' '.join(probes)}",
+        ".endc",
+        ".end",
+    ]
+    (folder / f"{name}.sp").write_text("\n".join(deck) + "\n")
+    environment = dict(os.environ, PDK_ROOT=str(Path(kit).parent), PDK=Path(kit).name, OMP_NUM_THREADS="1")
+    try:
+        done = subprocess.run([SIMULATOR, "-b", f"{name}.sp"], cwd=folder, env=environment,
+                              capture_output=True, text=True, timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise SimulationError(f"{folder}/{name}.sp: timed out after {TIMEOUT_S} s")
+    log = folder / f"{name}.log"
+    log.write_text(done.stdout + done.stderr)
+    trouble = [line for line in (done.stdout + done.stderr).splitlines()
+               if "singular matrix" in line.lower() or "no convergence" in line.lower()
+               or line.lower().startswith("error")]
+    if done.returncode != 0 or trouble or not data.exists():
+        reason = trouble[0] if trouble else f"exit {done.returncode}"
+        raise SimulationError(f"{folder}/{name}.sp: {reason} (log {log})")
+    rows = [row.split() for row in data.read_text().splitlines() if row.strip()]
+    # A complex vector takes two columns, its real and its imaginary part.
+    if not rows or rows[0][0] != "frequency" or len(rows[0]) != 2 * len(probes) + 1:
+        raise SimulationError(f"{data}: unexpected columns {rows[0][:4] if rows else []}")
+    frequencies, values = [], [[] for _ in probes]
+    for fields in rows[1:]:
+        frequencies.append(float(fields[0]))
+        for index in range(len(probes)):
+            values[index].append(complex(float(fields[1 + 2 * index]), float(fields[2 + 2 * index])))
+    if not frequencies:
+        raise SimulationError(f"{data}: no frequency points")
+    return frequencies, values
