@@ -67,14 +67,28 @@ ECO3_FILES := $(ECO3_DIR)/final.odb $(ECO3_DIR)/final.def $(ECO3_DIR)/final.v $(
 .PHONY: eco_decap
 eco_decap: $(ECO3_DIR)/final.odb
 
-$(ECO3_DIR)/decap.stamp: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef eco/decap.tcl constraints/capture.sdc \
-  $(FLOW_COMMON) $(TYP_LIB_FILES) FORCE
+$(ECO3_DIR)/decap.stamp: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef eco/decap.tcl eco/decap_checks.tcl \
+  constraints/capture.sdc $(FLOW_COMMON) $(TYP_LIB_FILES) FORCE
 	$(stamp)
 
 $(ECO3_FILES) &: $(ECO3_DIR)/decap.stamp
 	START_DIR=$(ECO2_DIR) ECO_DIR=$(ECO3_DIR) $(PNR_RUN) eco/decap.tcl 2>&1 | tee $(LOG_DIR)/eco_decap.log
 
 $(ECO3_FILES): private PNR_THREADS := $(ROUTE_THREADS)
+
+# Every decap on its rails and no Metal1 within spacing of a decap, on the final database. The failing case
+# plants a decap moved onto a via and a decap off its rail in the ECO's database as it is read.
+.PHONY: decap_check decap_check_fails
+decap_check: $(LAYOUT_DIR)/final.odb eco/decap_check.tcl eco/decap_checks.tcl
+	@mkdir -p $(LOG_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) $(PNR_RUN) eco/decap_check.tcl 2>&1 | tee $(LOG_DIR)/decap_check.log
+	grep -q "^DECAP CHECK PASS" $(LOG_DIR)/decap_check.log
+
+decap_check_fails: $(ECO3_DIR)/final.odb eco/decap_check.tcl eco/decap_checks.tcl
+	@mkdir -p $(LOG_DIR)
+	! LAYOUT_DIR=$(ECO3_DIR) DECAP_CHECK_PLANT=1 $(PNR_RUN) eco/decap_check.tcl > $(LOG_DIR)/decap_check_fails.log 2>&1
+	grep "DECAP CHECK FAIL: 1 decap supply pins are off their rail" $(LOG_DIR)/decap_check_fails.log
+	grep "DECAP CHECK FAIL: Metal1 of 1 nets meets a decap" $(LOG_DIR)/decap_check_fails.log
 
 # Between the streams of release 1.2 and of the decap ECO
 .PHONY: eco3_xor
@@ -100,7 +114,7 @@ trial_checks_rerouted := routing,drc,lvs
 .PHONY: decap_trial
 decap_trial: $(foreach case,$(TRIAL_CASES),$(TRIAL_DIR)/$(case)/signoff.txt)
 
-$(TRIAL_DIR)/%/final.def: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef eco/decap.tcl
+$(TRIAL_DIR)/%/final.def: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef eco/decap.tcl eco/decap_checks.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	START_DIR=$(ECO2_DIR) ECO_DIR=$(@D) DECAP_REROUTE=$(trial_mode_$*) $(PNR_RUN) eco/decap.tcl 2>&1 | \
 	  tee $(LOG_DIR)/decap_trial_$*.log
