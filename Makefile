@@ -227,5 +227,6 @@ clean:
 include checks.mk
 include sequences.mk
 include handoff.mk
+include droop.mk
 include eco/eco.mk
 include atpg/atpg.mk
