@@ -120,5 +120,8 @@ set antenna_margin 10
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 
-# Decap cells break the kit's Metal1 rules beside routed wires, so the rows are filled with plain fill cells.
+# The flow fills the rows with plain fill cells; the decap ECO puts decap cells into the free sites of the
+# routed database. Its placement trial on release 1.2 found no routed Metal1 wire within the Metal1 spacing of
+# a decap's shapes, whether the decaps went in after routing or ahead of a reroute, and the rule decks and LVS
+# passed on the decap ECO's stream.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
