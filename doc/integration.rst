@@ -9,11 +9,13 @@ in the specification (`Eisack-PJA specification`, Floorplan).
 Hand-off package
 ----------------
 
-Release 1.3 is the layout of release 1.2, signed off again with the glitch analysis (specification, Glitch
-analysis), so its package is that of 1.2 with the glitch report added. Release 1.2 is the chip of release
-1.1 with the scan capture ECO applied to its routed database (specification, Timing closure), and release
-1.1 is that of release 1.0 with the noise ECO (specification, Coupling noise at the resets and test
-controls). ``make signoff`` builds the package of 1.3 into
+The decap ECO fills the free sites of the release 1.2 layout with decoupling cells (specification, Supply
+decoupling), and its package adds the die's supply model. Release 1.3 is the layout of release 1.2, signed
+off again with the glitch analysis (specification, Glitch analysis), so its package is that of 1.2 with the
+glitch report added. Release 1.2 is the chip of release 1.1 with the scan capture ECO applied to its routed
+database (specification, Timing closure), and release 1.1 is that of release 1.0 with the noise ECO
+(specification, Coupling noise at the resets and test controls). ``make signoff`` builds the package of the
+decap ECO into ``build/eisack_eco3/handoff``, ``make signoff_eco2`` that of 1.3 into
 ``build/eisack_eco2/handoff``, ``make signoff_eco1`` that of 1.1 into ``build/eisack_eco1/handoff``, and
 ``make signoff_chip`` that of 1.0 into ``build/eisack/handoff``. The views and the tester files come from the
 final routed database of the layout. The IR and timing reports are read
@@ -68,7 +70,18 @@ from the reports of the sign-off run in the same make call (``make handoff_repor
      - the three worst paths of each check in every mode and corner, as sign-off reported them
    * - ``eisack_glitch.txt``
      - the coupling glitch on every net at risk and every clock net at the slow and fast corners, by group,
-       with the worst nets and their aggressors (specification, Glitch analysis). In the package of 1.3 only.
+       with the worst nets and their aggressors (specification, Glitch analysis). In the packages of 1.3 and
+       of the decap ECO.
+   * - ``eisack_die.sp``
+     - the die's supply model as a SPICE subcircuit: the grid resistance of each rail and the die capacitance
+       with its series resistance, between pad-side and cell-side ports. Goes into the package and board
+       supply simulation. In the decap ECO's package only, as are the next two files.
+   * - ``eisack_virus_current.csv``
+     - the core current under the power virus at the slow corner, in ns and A: 400 idle cycles, then one
+       frame of 14,580 cycles around the densest cycle. Drives the die model.
+   * - ``eisack_droop.txt``
+     - the die capacitance before and after the decaps, and the droop, resonance and ripple at 1, 3 and 5 nH
+       per supply pad
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
@@ -153,6 +166,16 @@ Supplies and power
 - The static drop is signed off with the grid fed from the core supply pads alone. The package must hold the
   drop between the board and the pads. The drop on the I/O supplies was not analysed, since they feed no
   core cell.
+- The package is not specified, so the droop analysis assumes that each of the five VDD and five VSS pads
+  reaches an ideal board supply through 1 to 5 nH (3 nH nominal) and 0.1 ohm. The package must be checked
+  against this range with the die model (``eisack_die.sp``) and the virus current
+  (``eisack_virus_current.csv``).
+- With the decaps, the first droop stays within 54 mV (5% of 1.08 V) at every inductance from 1 to 5 nH per
+  pad. The resonance of die and package lies more than 10% away from 116.64 MHz and from 58.32 MHz only below
+  1.15 nH per pad or between 1.80 and 4.65 nH, so the package's loop inductance per pad must fall in one of
+  these ranges (specification, Supply decoupling).
+- The die model leaves out the SRAMs and the wells, so the die's real capacitance is somewhat larger and its
+  resonance somewhat lower.
 
 Test and reset inputs in functional use
 ---------------------------------------

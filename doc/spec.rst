@@ -1076,6 +1076,171 @@ tracks in the core and 5 points of the Metal4 tracks. We keep the 80.64 um pitch
   to the west and east sides of the ring, would act on that share.
 - A new pitch means a new layout and a new sign-off of a design whose outline is frozen.
 
+Supply decoupling
+-----------------
+
+The flow fills the rows with plain fill cells, so within a clock cycle the rails are decoupled only by the
+quiet cells. The decap ECO puts the kit's decoupling cells into the free sites of the routed database of
+release 1.2 (``eco/decap.tcl``, ``make eco_decap``). It takes the fill out, places ``sg13g2_decap_8`` (seven
+sites) and then ``sg13g2_decap_4`` (four sites) into every gap where one fits, and fills what is left of each
+gap with one- and two-site fill cells. No logic cell moves, and the script stops if one does or if a decap's
+supply pin is off its rail. On the layout of 1.2 this gives 73,773 ``decap_8`` and 8,889 ``decap_4``.
+
+A decap's supply shapes on Metal1 cross every horizontal track of the cell, so a routed Metal1 wire or via
+over it would short to a rail. The ECO routes again, incrementally and with antenna repair, every net whose
+Metal1 comes closer to a decap's shapes than the technology's Metal1 spacing table allows (0.18 um, or
+0.22 um along a run of 1 um or more beside a shape 0.3 um wide). On the layout of 1.2 no net does. The
+detailed router keeps signal Metal1 to pin access, so 2,504 Metal1 segments and 2,507 vias of 2,411 nets
+reach over a free site, but only by the 0.08 um of a wire end or the 0.145 um of a via's enclosure at the edge
+of the next cell, where the decaps hold no shape. ``make decap_check`` repeats both checks on the final
+database. The placement trial of ``runs/2026-12-22_decap_eco.rst`` put the decaps in as fill after routing,
+and also routed all 2,411 nets again, and read the rule decks and LVS on both.
+
+Die model
+~~~~~~~~~
+
+``make droop`` models the core supply for the layout before and after the decaps as one capacitance with its
+series resistance (ESR) between the rails at the cells, behind the grid resistance of each rail. The package
+feeds it from an ideal 1.08 V board supply, and the power virus draws the current.
+
+- Every cell master of the core is simulated once in AC at 116.64 MHz with the kit's slow models (1.08 V,
+  125 C), with every input held at VSS and the outputs open. Each master's supply admittance is multiplied by
+  its instance count, and the sum is read as one capacitance with its ESR. A ``sg13g2_decap_8`` gives
+  33.8 fF with 3.2 ohm in series, and a ``sg13g2_decap_4`` 17.1 fF with 6.3 ohm.
+- Pad cells, pad fillers, corner cells and bond pads are outside the core supply.
+- The SRAMs are left out, because an AC simulation of a macro from its netlist reached no quiet operating
+  point within 15 minutes. The wells are left out too, since the kit's diode models hold no NWell to
+  substrate diode for the standard cells. Both omissions lower the capacitance and raise the resonance.
+- The grid resistance of each rail is the current-weighted mean static drop at the cells' supply pins divided
+  by the rail's current, from the sign-off run's static analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - layout
+     - logic cells, nF
+     - decaps, nF
+     - total, nF
+     - ESR, mohm
+   * - release 1.2
+     - 0.631
+     - 0
+     - 0.631
+     - 19.4
+   * - decap ECO
+     - 0.631
+     - 2.643
+     - 3.274
+     - 0.75
+
+The grid resistance is 54.1 mohm on VDD and 43.2 mohm on VSS at 32.7 mA per rail.
+
+Virus current
+~~~~~~~~~~~~~
+
+- A cycle carries the core's virus power from sign-off (35.4 mW with the SRAMs, without the pads) over
+  1.08 V and 116.64 MHz, which is 281 pC.
+- The clock part is what each instance draws while every data input stands still, capped at its virus
+  power, from the static timer on the layout's netlist and parasitics at the slow corner. It is 179 pC a
+  cycle, and leakage adds 0.08 mA. An idle cycle draws the clock part and leakage only.
+- The data part is the rest, 101 pC a cycle on average. From cycle to cycle it follows the bit toggles under
+  the chip's top in an RTL run of the virus, counted between rising ``clk`` edges, over the frame of 14,580
+  cycles around the densest cycle after every channel captures, scaled to the sign-off data part. The
+  densest cycle carries 1.66 times the mean.
+- Within a cycle, half the clock charge falls evenly over the insertion window after the rising edge (0 to
+  1.72 ns) and half after the falling edge. The data charge runs from the earliest clock arrival (1.31 ns) to
+  each register's data arrival at the slow corner, so the current follows the share of the 10,263 register
+  paths that have not settled.
+- The current file holds 400 idle cycles and then the frame, 16 points a cycle.
+
+Package
+~~~~~~~
+
+The package is not specified. We assume that each supply pad reaches the board through 1 to 5 nH (3 nH
+nominal) and 0.1 ohm. The five pads of a rail are in parallel, so each rail sees a fifth of both.
+
+Droop and resonance
+~~~~~~~~~~~~~~~~~~~
+
+The first droop is the largest fall of VDD plus rise of VSS at the cells, in the 64 cycles after the step
+from idle and over the whole frame, with the cycle counted from the step. The resonance is the peak of the
+impedance that the current source sees. The ripple is the peak-to-peak rail voltage over the last 100 of 600
+cycles that alternate a mean virus cycle with an idle cycle, which drives 58.32 MHz. We set no droop target
+for the die alone, because the package sets the droop as much as the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 16 16 12 12 12
+
+   * - layout
+     - L per pad, nH
+     - droop after the step, mV (cycle)
+     - droop over the frame, mV (cycle)
+     - resonance, MHz
+     - peak, ohm
+     - ripple, mV
+   * - release 1.2
+     - 1
+     - 47.1 (50)
+     - 49.8 (12,668)
+     - 317
+     - 4.1
+     - 99.9
+   * - release 1.2
+     - 3
+     - 92.4 (50)
+     - 103.8 (13,334)
+     - 183
+     - 12.2
+     - 174.1
+   * - release 1.2
+     - 5
+     - 76.6 (57)
+     - 84.9 (3,219)
+     - 142
+     - 20.3
+     - 112.1
+   * - decap ECO
+     - 1
+     - 17.1 (56)
+     - 19.4 (13,334)
+     - 139
+     - 0.95
+     - 21.0
+   * - decap ECO
+     - 3
+     - 19.1 (0)
+     - 21.1 (13,334)
+     - 80
+     - 2.7
+     - 30.9
+   * - decap ECO
+     - 5
+     - 21.1 (2)
+     - 21.1 (2)
+     - 62
+     - 4.5
+     - 74.6
+
+Cycle 13,334 is the densest cycle of the frame. The droop depends on how a cycle's charge is spread in time.
+If each cycle's whole charge fell inside the 1.72 ns insertion window, the decap ECO would droop by 68 to
+72 mV at 1 to 5 nH, and release 1.2 by 139 to 342 mV. We keep that case as a bound only.
+
+For the package we ask for a first droop within 5% of the supply (54 mV) and a resonance more than 10% away
+from 116.64 MHz and from 58.32 MHz. Transients run every 0.25 nH, taking the larger droop of two neighbouring
+points, and the impedance every 0.05 nH.
+
+- With the decaps the droop stays within 54 mV from 1 to 5 nH, and the resonance is clear up to 1.15 nH and
+  from 1.80 to 4.65 nH. The loop inductance per pad must therefore stay below 1.15 nH or lie between 1.80 and
+  4.65 nH. The nominal 3 nH (80 MHz) does. At 5 nH the resonance sits 7% above 58.32 MHz and the alternating
+  pattern raises the ripple to 74.6 mV.
+- Release 1.2 meets the droop limit only at 1 nH. Its worst droop is 205.6 mV at 2 nH, where the resonance
+  (225 MHz) comes close to twice the clock and both clock edges of every cycle drive it.
+
+The figures above are those of ``make droop`` on the decap ECO of the working build, with the power and static
+drop of its sign-off run (``runs/2026-12-22_decap_eco.rst``).
+
 Test
 ----
 
