@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, before design work, by working concrete cases
-through it. A second reading of the plan later added the cases S1 to S5. Each row gives the failing case, its
+through it. A second reading of the plan later added the cases S1 to S5, and the plan of the decap ECO of
+release 1.4 the cases D1 to D5. Each row gives the failing case, its
 severity, the fix now in the specification, the bench run or flow run that covers it, and its result on the
 frozen RTL. Bench runs are named
 by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
@@ -167,3 +168,48 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
        from then on. The run fails if a channel stops capturing.
      - ``test=virus`` and the power window in ``signoff/eisack.toml``
      - passes in sign-off run G, whose power check used the window
+   * - D1
+     - A first droop within 5% of the supply (54 mV) in the worst cycle cannot be met by the die alone: with
+       every free site holding a decap, sharing one cycle's charge gives about 70 mV, whatever the package.
+     - serious
+     - No droop target is set for the die. The decap ECO fills every free site, the hand-off carries the die
+       model, and the integration notes state the package assumption and the loop inductance that keeps the
+       droop within 54 mV (specification, Supply decoupling).
+     - ``make droop``, virus current shaped by the activity and the router's timing, 1 to 5 nH per pad
+     - no target set. In run M the shaped current droops 17 to 21 mV with the decaps, and the bound of
+       each cycle's charge inside the insertion window 68 to 72 mV
+   * - D2
+     - The resonance of the die and the package can fall on 116.64 MHz or on 58.32 MHz, where every cycle or
+       every other cycle drives it.
+     - serious
+     - The droop analysis runs many cycles, the step from idle to the virus and a pattern of alternating
+       cycles, and gives the resonance and peak impedance at 1, 3 and 5 nH. The integration notes give the
+       loop inductances at which the resonance keeps 10% clear of both.
+     - ``make droop``, impedance every 0.05 nH
+     - in run M the resonance lies at 62 to 139 MHz with the decaps, clear of both below 1.15 nH and from
+       1.80 to 4.65 nH per pad; the alternating pattern gives 74.6 mV at 5 nH
+   * - D3
+     - Decaps put into the free sites after routing short routed Metal1 wires to their rails, which the rule
+       decks do not mark.
+     - serious
+     - The decap ECO removes the fill, places the decaps and routes again every net whose Metal1 comes within
+       the Metal1 spacing of a decap. A placement trial compares decaps put in as fill with decaps placed
+       ahead of a reroute, with the rule decks and LVS on both.
+     - ``make decap_trial``, ``make decap_check`` and its failing case, LVS and rule decks of sign-off
+     - no net met a decap in either case, and both passed the rule decks and LVS; ``decap_check`` and its
+       failing case passed in run M
+   * - D4
+     - Decaps leak, and a power figure that leaves them out is low.
+     - minor
+     - Their leakage is the kit's Liberty's, and the sign-off power run is read for the decap instances.
+     - power group of the sign-off run of ``signoff/eisack_eco3.toml``
+     - run M's power read all 82,662 decaps, 15.4 uW of leakage
+   * - D5
+     - The locked ceiling of 64,000 cells might count the decaps, which would leave room for far fewer than
+       the free sites hold.
+     - serious
+     - The counters of sign-off are read on the trial layout. If the ceiling counted decaps, only as many as
+       it leaves room for would be placed, nearest the clock-tree cells and the one-cycle loops.
+     - size, placement and power groups of the placement trial's sign-off run
+     - the ceiling counts the synthesized netlist (53,894 cells), and placed cells and utilization leave the
+       decaps out, so none was capped

@@ -156,6 +156,45 @@ the working build.
    * - ``eisack_ir.txt``, ``eisack_ir_split.txt``, drop maps, ``eisack_timing*.txt``
      - the figures of the sign-off run of 1.2, with the capture mode in the timing reports
 
+Changes from 1.2 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 shipped the package of 1.2 with the glitch report added. The files below were compared between the
+package of 1.2, built in the working build, and that of 1.4 from its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change
+   * - ``eisack.gds``
+     - decaps in place of the fill cells of the core rows, and the Metal1 fill beside them. No layer above
+       Metal1 changed. The release record gives the XOR of the two streams by layer.
+   * - ``eisack.lef``
+     - unchanged
+   * - ``eisack.v``
+     - 82,662 decap instances without pins (``DECAP_*``, 73,773 ``sg13g2_decap_8`` and 8,889
+       ``sg13g2_decap_4``), and nothing else
+   * - ``eisack_*.lib``
+     - the same pins and arcs. Values move by at most 19 ps, the most in the ``spi_sclk`` minimum period of the
+       slow model (6.066 to 6.085 ns), and six index lists of the slow model take other breakpoints.
+   * - ``eisack_*.spef``
+     - the same nets and wires. The extraction counts the decaps' Metal1 beside the wires: 34,666 nets gain
+       capacitance, 3.6 pF in all (0.65%) and at most 9 fF on one net.
+   * - ``eisack_func.sdc``, ``eisack_bist.sdc``, ``eisack_shift.sdc``, ``eisack_pad_order.csv``,
+       ``eisack_bist_sequence.txt``
+     - unchanged
+   * - ``eisack_capture.sdc``, ``eisack_scan_chains.txt``, ``eisack_scan_vectors.txt``,
+       ``eisack_scan_patterns.txt``, ``eisack_stuck_at_report.txt``
+     - written again from the final netlist of 1.4, in which no port, register or logic cell changed. They
+       were not compared with the files of 1.2 byte for byte. The pattern count (5,004) and every coverage
+       figure equal those of release 1.3.
+   * - ``eisack_die.sp``, ``eisack_virus_current.csv``, ``eisack_droop.txt``
+     - new: the die's supply model, the virus current and the droop report (specification, Supply decoupling)
+   * - ``eisack_ir.txt``, ``eisack_ir_split.txt``, drop maps, ``eisack_timing*.txt``, ``eisack_glitch.txt``
+     - the figures of the sign-off run and the glitch analysis of 1.4
+
 Supplies and power
 ------------------
 

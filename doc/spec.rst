@@ -1238,8 +1238,8 @@ points, and the impedance every 0.05 nH.
 - Release 1.2 meets the droop limit only at 1 nH. Its worst droop is 205.6 mV at 2 nH, where the resonance
   (225 MHz) comes close to twice the clock and both clock edges of every cycle drive it.
 
-The figures above are those of ``make droop`` on the decap ECO of the working build, with the power and static
-drop of its sign-off run (``runs/2026-12-22_decap_eco.rst``).
+The figures above are those of ``make droop`` in run M, the release run of 1.4, with the power and static drop
+of its sign-off run (``runs/2026-12-22_decap_eco.rst``).
 
 Test
 ----

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
 ``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
-ECO's, which wrote the same figures). One row per run that decided something. Figures are from
+ECO's, which wrote the same figures, and run M for the decap ECO's). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -292,3 +292,24 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.2%
      - ``2026-12-22_release_1_3.rst``
+   * - placement trial of the decap ECO, decaps as fill and decaps ahead of a reroute
+     - ``7abaea5``
+     - sign-off size, placement, power and routing groups (fill); routing, LVS and DRC groups (rerouted)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 56.2%
+     - ``2026-12-22_decap_eco.rst``
+   * - sign-off run M, release 1.4, ``make signoff`` from a clean checkout
+     - ``7abaea5``
+     - whole sign-off run of the decap ECO, own checks, stuck-at test, glitch and droop analyses and hand-off
+       package, ``SIGNOFF PASS``
+     - +0.807
+     - 0.00
+     - +0.116
+     - 17 edges, all with free tracks
+     - 0
+     - 56.2%
+     - ``2026-12-22_decap_eco.rst``

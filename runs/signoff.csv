@@ -53,3 +53,21 @@ eisack_eco2,setup_slack_ns,0.806926
 eisack_eco2,synth_cells,53894
 eisack_eco2,timed_endpoints,97722
 eisack_eco2,wire_length_um,3.31121e+06
+eisack_eco3,bench_capture_all_ns,1.24409e+06
+eisack_eco3,bench_cycles,94694
+eisack_eco3,bench_rx_cycles_per_word,3
+eisack_eco3,bench_tx_cycles_per_word,3
+eisack_eco3,cell_area_um2,1.16559e+06
+eisack_eco3,core_area_um2,3.10024e+06
+eisack_eco3,die_area_um2,6.19077e+06
+eisack_eco3,excepted_endpoints,872
+eisack_eco3,exceptions,18
+eisack_eco3,hold_slack_ns,0.116354
+eisack_eco3,max_delays_ns,8.5734
+eisack_eco3,multicycles,4
+eisack_eco3,period_ns,8.5734
+eisack_eco3,power_mw,60.1112
+eisack_eco3,setup_slack_ns,0.806926
+eisack_eco3,synth_cells,53894
+eisack_eco3,timed_endpoints,97722
+eisack_eco3,wire_length_um,3.31121e+06
