@@ -171,7 +171,9 @@ capture  +8.646 / +0.391  +10.874 / +0.222 +11.963 / +0.116
 
 The ECO's own timing of all twelve scenes, on its extraction after the ECO, reads up to 5 ps less setup slack
 than before it (``func`` slow +0.758 to +0.754 ns, ``shift`` slow +8.414 to +8.409 ns) and hold the same or up
-to 2 ps more. The cause of that difference was not traced, since sign-off's extraction reads no change.
+to 2 ps more. The ECO's extraction, which also writes the hand-off's SPEF, counts the decaps' Metal1 beside
+the wires: against the SPEF of 1.2, 34,666 nets gain capacitance, 3.6 pF in all (0.65%) and at most 9 fF on
+``net9573``. Sign-off's slack is unchanged.
 
 The frozen check against the final DEF of release 1.2 kept ports, logic, clock trees, placement, pins, pin
 order and outline, with 0 cells added, removed, resized or moved and 0 nets rerouted. Static drop at the virus
