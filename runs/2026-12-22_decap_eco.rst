@@ -246,7 +246,9 @@ report ``eisack_droop.txt``.
 Continuous integration
 ----------------------
 
-CI_RESULTS
+``.ci/run`` from a fresh clone with an empty ``HOME`` passed 20 of 20 steps on the release commit ``7abaea5``
+in 8 minutes, while run M was in its own checks, on ``74dfa68`` (the record of run M) in 9 and on
+``48f33ab`` in 9, the last two side by side.
 
 Not run
 -------
