@@ -33,7 +33,8 @@ patterns: $(ATPG_SIMULATOR) $(ATPG_BUILD)/venv/stamp $(ATPG_SOURCES) $(ATPG_NETL
 	  --early 64 2>&1 | tee $(ATPG_DIR)/atpg.log
 	test -s $(ATPG_DIR)/eisack_scan_patterns.txt
 
-# A small netlist with two chains, a memory and a redundant gate must give the class counts written beside it.
+# A small netlist with two chains, a memory, a redundant gate and a spare group must give the class counts
+# written beside it.
 atpg_case: $(ATPG_SIMULATOR) $(ATPG_BUILD)/venv/stamp $(ATPG_SOURCES)
 	@mkdir -p $(ATPG_BUILD)/case
 	$(ATPG_RUN) --netlist $(ATPG_CASE)/case.v --vectors $(ATPG_CASE)/vectors.txt --dir $(ATPG_BUILD)/case \
@@ -45,7 +46,7 @@ atpg_case_fails: $(ATPG_SIMULATOR) $(ATPG_BUILD)/venv/stamp $(ATPG_SOURCES)
 	@mkdir -p $(ATPG_BUILD)/case_fails
 	! $(ATPG_RUN) --netlist $(ATPG_CASE)/case.v --vectors $(ATPG_CASE)/vectors.txt --dir $(ATPG_BUILD)/case_fails \
 	  --expected $(ATPG_CASE)/wrong_counts.txt > $(ATPG_BUILD)/case_fails/atpg.log 2>&1
-	grep "FAIL ATPG counts: redundant is 9, expected 10" $(ATPG_BUILD)/case_fails/atpg.log
+	grep "FAIL ATPG counts: redundant is 4, expected 5" $(ATPG_BUILD)/case_fails/atpg.log
 
 # CHAIN FLUSH CREDIT
 # The figures credit faults on the scan paths, on the clocks of the flops and on their resets to the chain

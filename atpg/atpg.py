@@ -3,6 +3,7 @@ import argparse
 import multiprocessing
 import os
 import random
+import re
 import subprocess
 import sys
 import time
@@ -11,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import circuit  # noqa: E402
 import faults as fault_tools  # noqa: E402
 
-CLASSES = ["detected", "redundant", "memory", "test_logic", "chain_flush", "aborted"]
+CLASSES = ["detected", "redundant", "memory", "test_logic", "chain_flush", "aborted", "unused"]
 CLASS_TITLES = {
     "detected": "detected by the capture patterns",
     "redundant": "proved redundant",
@@ -19,6 +20,7 @@ CLASS_TITLES = {
     "test_logic": "untestable behind the test logic",
     "chain_flush": "detected by the chain flush",
     "aborted": "aborted",
+    "unused": "unused, no path to an observed point",
 }
 SOURCE_CODES = {"pi": 1, "held": 2, "ppi": 3, "x": 4}
 
@@ -113,6 +115,12 @@ class Generator:
         self.targets = []
         for fault in self.representatives:
             members = self.collapse.classes[fault]
+            unused = [(name, pin) in self.model.unused for name, pin, _ in members]
+            if all(unused):
+                self.status[fault] = "unused"
+                continue
+            if any(unused):
+                raise SystemExit(f"FAIL the collapsed fault {fault} joins unused and observed pins")
             if any((name, pin) in self.model.clock_pins for name, pin, _ in members):
                 self.status[fault] = "clock"
                 continue
@@ -127,6 +135,9 @@ class Generator:
                 self.rep_of[member] = fault
         self.log(f"faults: {len(self.collapse.faults)} in full, {len(self.collapse.classes)} collapsed, "
                  f"{len(self.targets)} in the capture model")
+        unused_cells = {name for name, pin, _ in self.collapse.faults if (name, pin) in self.model.unused}
+        unused_faults = sum(1 for status in self.status.values() if status == "unused")
+        self.log(f"unused: {unused_faults} collapsed faults on {len(unused_cells)} cells")
 
     def log(self, text):
         line = f"[{time.time() - self.start:7.1f} s] {text}"
@@ -351,6 +362,9 @@ class Generator:
         flush_reasons = {"scan path": 0, "clock": 0, "reset": 0}
         for fault in self.representatives:
             status = self.status.get(fault) or self.target_status[placed[fault]]
+            if status == "unused":  # ahead of the flush credit
+                self.classes[fault] = status
+                continue
             if status in ("clock", "test_logic", "memory", "redundant") and effects is not None:
                 members = self.collapse.classes[fault]
                 if any((name, pin) in scan_pins for name, pin, _ in members):
@@ -401,24 +415,27 @@ class Generator:
     def write_report(self, runtime):
         collapsed, full = self.counts(False), self.counts(True)
         lines = [f"ATPG report of {self.options.netlist}", ""]
-        lines.append(f"{'class':34s} {'collapsed':>10s} {'full':>10s}")
+        lines.append(f"{'class':37s} {'collapsed':>10s} {'full':>10s}")
         for name in CLASSES:
-            lines.append(f"{CLASS_TITLES[name]:34s} {collapsed[name]:10d} {full[name]:10d}")
-        lines.append(f"{'all faults':34s} {len(self.collapse.classes):10d} {len(self.collapse.faults):10d}")
+            lines.append(f"{CLASS_TITLES[name]:37s} {collapsed[name]:10d} {full[name]:10d}")
+        lines.append(f"{'all faults':37s} {len(self.collapse.classes):10d} {len(self.collapse.faults):10d}")
         lines.append("")
         # A fault on a scan path, on the clock of a flop or holding a flop in reset is credited to the chain
         # flush from the structure, as is usual, without a simulation of the flush. Faults behind the memories
-        # and aborted ones stay in the denominator of the test coverage.
+        # and aborted ones stay in the denominator of the test coverage; unused ones stay only in that of the
+        # fault coverage.
         for title, counts, total in (("collapsed", collapsed, len(self.collapse.classes)),
                                      ("full", full, len(self.collapse.faults))):
             detected = counts["detected"] + counts["chain_flush"]
-            testable = total - counts["redundant"] - counts["test_logic"]
+            testable = total - counts["redundant"] - counts["test_logic"] - counts["unused"]
             lines.append(f"test coverage ({title}) = detected by patterns and flush / (all - redundant - untestable "
-                         f"behind the test logic) = {detected} / {testable} = {100.0 * detected / max(testable, 1):.2f} %")
+                         f"behind the test logic - unused) = {detected} / {testable} = "
+                         f"{100.0 * detected / max(testable, 1):.2f} %")
             lines.append(f"fault coverage ({title}) = detected by patterns and flush / all = {detected} / {total} = "
                          f"{100.0 * detected / max(total, 1):.2f} %")
             lines.append(f"pattern coverage ({title}) = detected by patterns / (all - redundant - untestable behind "
-                         f"the test logic - detected by the flush) = {counts['detected']} / {testable - counts['chain_flush']} "
+                         f"the test logic - unused - detected by the flush) = {counts['detected']} / "
+                         f"{testable - counts['chain_flush']} "
                          f"= {100.0 * counts['detected'] / max(testable - counts['chain_flush'], 1):.2f} %")
         lines.append("")
         lines.append(f"patterns: {self.random_count} random patterns kept, {self.patterns_before - self.random_count} "
@@ -427,6 +444,22 @@ class Generator:
         lines.append(f"chain flush classes by reason: " + ", ".join(f"{key} {value}" for key, value in self.flush_reasons.items()))
         lines.append(f"collapsing merges: {self.collapse.rules['gate']} by controlling inputs and buffers, "
                      f"{self.collapse.rules['fanout-free']} by fanout-free nets")
+        groups = {}
+        for name, pin, _ in self.collapse.faults:
+            if (name, pin) in self.model.unused:
+                match = re.match(r"(.*?)_\d+(?:_|$)", name)
+                cells, faults = groups.setdefault(f"{match[1]}_*" if match else name, (set(), [0]))
+                cells.add(name)
+                faults[0] += 1
+        ranked = sorted(groups.items(), key=lambda item: (-len(item[1][0]), item[0]))
+        lines.append(f"cells with unused faults, by name: {f'{len(groups)} names' if groups else 'none'}")
+        if ranked:
+            lines.append(f"  {'name':40s} {'cells':>6s} {'faults':>7s}")
+        for prefix, (cells, faults) in ranked[:12]:
+            lines.append(f"  {prefix:40s} {len(cells):6d} {faults[0]:7d}")
+        if len(ranked) > 12:
+            lines.append(f"  and {len(ranked) - 12} more names with "
+                         f"{sum(len(cells) for _, (cells, _) in ranked[12:])} cells")
         skipped = ", ".join(f"{cell} {count}" for cell, count in sorted(self.model.skipped.items()))
         lines.append(f"cells without a logic function, left out of the fault list: {skipped or 'none'}")
         lines.append(f"run time: {runtime:.1f} s on {self.options.threads} threads")
@@ -435,22 +468,27 @@ class Generator:
         path = os.path.join(self.options.dir, "atpg_report.txt")
         with open(path, "w") as stream:
             stream.write("\n".join(lines) + "\n")
-        print("\n".join(lines[:20]))
+        print("\n".join(lines[:21]))
 
 
 def check_counts(generator, expected_path):
     counts = generator.counts(False)
     counts["total"] = len(generator.collapse.classes)
     wrong = []
+    given = set()
     with open(expected_path) as stream:
         for line in stream:
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if len(fields) != 2 or fields[0] not in counts:
+            if len(fields) != 2 or fields[0] not in counts or not fields[1].isdigit():
                 raise SystemExit(f"FAIL line of {expected_path} does not parse: {line.strip()}")
+            given.add(fields[0])
             if counts[fields[0]] != int(fields[1]):
                 wrong.append(f"{fields[0]} is {counts[fields[0]]}, expected {fields[1]}")
+    missing = [name for name in counts if name not in given]
+    if missing:
+        raise SystemExit(f"FAIL {expected_path} gives no count for {', '.join(missing)}")
     if wrong:
         raise SystemExit("FAIL ATPG counts: " + "; ".join(wrong))
     print("ATPG counts match")

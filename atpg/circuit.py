@@ -242,6 +242,7 @@ class Model:
         self.skipped = {}
         self.classify()
         self.trace_chains(chains_path)
+        self.find_unused()
         self.build()
 
     # CELL KINDS
@@ -322,10 +323,6 @@ class Model:
                 net = netlist.pins[name]["A"]
             self.chains.append({"flops": flops, "falling": edges, "inverted": inverted, "links": links,
                                 "latency": scan_chains.latency(edges)})
-        on_chains = {flop for chain in self.chains for flop in chain["flops"]}
-        missing = [name for name, kind in self.kind.items() if kind == "flop" and name not in on_chains]
-        if missing:
-            raise SystemExit(f"FAIL {len(missing)} flops are on no chain, such as {missing[0]}")
         self.table_latency = None
         if chains_path:
             self.table_latency = {}
@@ -334,6 +331,54 @@ class Model:
                     fields = line.split()
                     if fields and fields[0].isdigit():
                         self.table_latency[int(fields[0])] = (int(fields[3]), int(fields[4]))
+
+    # UNUSED LOGIC
+    def find_unused(self):
+        """Pins with no structural path to an observed point: an input of a chained flop or of a memory,
+        or an output port. Flops off the chains pass their inputs on to Q like any other cell."""
+        on_chains = {flop for chain in self.chains for flop in chain["flops"]}
+        used_pins = set()
+        used_nets = {port for port, direction in self.ports.items() if direction == "output"}
+        for name, kind in self.kind.items():
+            if name in on_chains or kind == "sram":
+                for pin in self.input_pins(name):
+                    net = self.connections[name].get(pin)
+                    if net is not None:
+                        used_pins.add((name, pin))
+                        used_nets.add(net)
+        stack = list(used_nets)
+        while stack:
+            name = self.driver.get(stack.pop(), (None, None))[0]
+            if name is None or name in on_chains or self.kind[name] == "sram":
+                continue
+            for pin in self.input_pins(name):
+                net = self.connections[name].get(pin)
+                if net is None or (name, pin) in used_pins:
+                    continue
+                used_pins.add((name, pin))
+                if net not in used_nets:
+                    used_nets.add(net)
+                    stack.append(net)
+
+        self.unused = set()
+        used_cells = set()
+        for name in self.kind:
+            for pin, net in self.connections[name].items():
+                if self.driver.get(net) == (name, pin):
+                    used = net in used_nets
+                else:
+                    used = (name, pin) in used_pins
+                if used:
+                    used_cells.add(name)
+                else:
+                    self.unused.add((name, pin))
+        self.unused_cells = set(self.kind) - used_cells
+
+        # A flop off the chains that reaches an observed point cannot be loaded or unloaded.
+        missing = [name for name, kind in self.kind.items()
+                   if kind == "flop" and name not in on_chains and name in used_cells]
+        if missing:
+            raise SystemExit(f"FAIL {len(missing)} flops are on no chain, such as {missing[0]}")
 
     # CONSTANTS AND CLOCK NETWORK
     def levels(self, held):
@@ -369,7 +414,7 @@ class Model:
         users = {}
         ready = []
         for name, kind in self.kind.items():
-            if kind in ("flop", "sram"):
+            if kind in ("flop", "sram") or name in self.unused_cells:
                 continue
             count = 0
             for pin in self.input_pins(name):

@@ -63,4 +63,10 @@ module eisack (clk, rst_n, test_mode, scan_en, rx_clk, spi_sclk, spi_cs_n, spi_m
  sg13g2_inv_1 irq_invert (.A(irq_n), .Y(irq_core));
  sg13g2_or2_1 g_memory (.A(memory_1), .B(q2), .X(memory_or));
  sg13g2_antennanp antenna (.A(q5));
+
+ // SPARE CELLS
+ sg13g2_tielo SPARE_00_tie (.L_LO(spare_low));
+ sg13g2_sdfrbpq_1 SPARE_00_flop_0 (.D(spare_low), .SCD(spare_low), .SCE(spare_low), .CLK(clk_tree), .RESET_B(spare_low), .Q());
+ sg13g2_sdfrbpq_1 SPARE_00_flop_1 (.D(spare_low), .SCD(spare_low), .SCE(spare_low), .CLK(spare_low), .RESET_B(spare_low), .Q());
+ sg13g2_nand2_1 SPARE_00_nand_0 (.A(spare_low), .B(spare_low), .Y());
 endmodule
