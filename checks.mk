@@ -264,19 +264,41 @@ glitch_handoff:
 	cat $(foreach corner,$(GLITCH_CORNERS),$(GLITCH_DIR)/$(corner).txt) > $(HANDOFF_DIR)/$(DESIGN_NAME)_glitch.txt
 
 # SIGN-OFF
-# make signoff builds the chip from a clean checkout to GDS, applies the noise ECO, the scan capture ECO and the
-# decap ECO, and signs off the decap ECO's layout: the sign-off run of its configuration, the project's own
-# checks on its layout, the decaps' rails and Metal1 spacing, the noise check, the clock-cell drop against run
-# H's, the stuck-at patterns with their replay, the bench in four states, the hand-off package from its
-# database, an XOR of the streams of release 1.2 and of the decap ECO by layer, the glitch analysis, and the
-# supply droop before and after the decaps with the die model in the package. Each own check has its failing
-# case. make signoff_eco2, signoff_eco1 and signoff_chip sign off the layouts of releases 1.3, 1.1 and 1.0
-# with their own configurations. The own checks run even when the sign-off run fails, and a target fails if
-# either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# make signoff builds the chip from a clean checkout to GDS, applies the noise ECO, the scan capture ECO, the
+# decap ECO and the spare ECO, and signs off the spare ECO's layout: the sign-off run of its configuration,
+# the project's own checks on its layout, the spare check, the decaps' rails and Metal1 spacing, the noise
+# check, the clock-cell drop, the stuck-at patterns with their replay, the bench in four states, the hand-off
+# package from its database, an XOR of the streams of releases 1.4 and 1.5 by layer, the glitch analysis,
+# and the supply droop of release 1.4 and of the spare ECO with the die model in the package. Each own check
+# has its failing case. make signoff_eco3, signoff_eco2, signoff_eco1 and signoff_chip sign off the layouts
+# of releases 1.4, 1.3, 1.1 and 1.0 with their own configurations. The own checks run even when the sign-off
+# run fails, and a target fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 ECO2_MODES := func bist shift capture
 
-.PHONY: signoff signoff_eco2 signoff_eco1 signoff_chip signoff_layout
+# Run M of release 1.4 gave 3.9 mV at the worst clock cell, and the spare ECO may add 0.2 mV to it, as
+# signoff/eisack_eco4.toml states with its other margins.
+ECO4_CLOCK_IR_LIMIT_MV := 4.1
+
+.PHONY: signoff signoff_eco3 signoff_eco2 signoff_eco1 signoff_chip signoff_layout
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
+	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
+	$(MAKE) --no-print-directory spare_check spare_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory decap_check decap_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
+	  CLOCK_IR_LIMIT_MV=$(ECO4_CLOCK_IR_LIMIT_MV) || status=1; \
+	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory bench_four_state || status=1; \
+	$(MAKE) --no-print-directory eco4_xor || status=1; \
+	$(MAKE) --no-print-directory glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory droop droop_fails droop_handoff LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
+	  DROOP_BEFORE_DIR=$(ECO3_DIR) DROOP_AFTER_DIR=$(ECO4_DIR) || status=1; \
+	exit $$status
+
+# Release 1.4: the decap ECO's layout
+signoff_eco3:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO3_DIR) SIGNOFF_NAME=$(ECO3_NAME) \
 	  MODE_NAMES="$(ECO2_MODES)" || status=1; \

@@ -128,3 +128,47 @@ $(TRIAL_DIR)/%/signoff.txt: $(TRIAL_DIR)/%/$(DESIGN_NAME).gds
 eco3_trial_stream: $(TRIAL_DIR)/fill/$(DESIGN_NAME).gds $(ECO3_DIR)/$(DESIGN_NAME).gds
 	sha256sum $^
 	cmp $^
+
+# SPARE ECO
+# The ECO on the decap ECO's routed database puts clusters of spare cells in place of decaps and routes their
+# ties. Its results stand in a folder of its own.
+ECO4_NAME := eisack_eco4
+ECO4_DIR := build/$(ECO4_NAME)
+ECO4_FILES := $(ECO4_DIR)/final.odb $(ECO4_DIR)/final.def $(ECO4_DIR)/final.v $(ECO4_DIR)/final.spef
+SPARE_SOURCES := eco/spare.tcl eco/spare_checks.tcl eco/spare_plan.py
+
+.PHONY: eco_spare
+eco_spare: $(ECO4_DIR)/final.odb
+
+$(ECO4_DIR)/spare.stamp: $(ECO3_DIR)/final.odb $(ECO3_DIR)/final.spef $(SPARE_SOURCES) constraints/capture.sdc \
+  $(FLOW_COMMON) $(TYP_LIB_FILES) FORCE
+	$(stamp)
+
+$(ECO4_FILES) &: $(ECO4_DIR)/spare.stamp
+	START_DIR=$(ECO3_DIR) ECO_DIR=$(ECO4_DIR) $(PNR_RUN) eco/spare.tcl 2>&1 | tee $(LOG_DIR)/eco_spare.log
+
+$(ECO4_FILES): private PNR_THREADS := $(ROUTE_THREADS)
+
+# Every spare input on its cluster's tie, and the reach of the clusters, on a final database. The ECO runs
+# the same check on the placed clusters before it routes. The failing case moves a cluster out of reach and
+# takes a spare input off its tie.
+.PHONY: spare_check spare_check_fails
+spare_check: $(LAYOUT_DIR)/final.odb eco/spare_check.tcl eco/spare_checks.tcl
+	@mkdir -p $(LOG_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) $(PNR_RUN) eco/spare_check.tcl 2>&1 | tee $(LOG_DIR)/spare_check.log
+	grep -q "^SPARE CHECK PASS" $(LOG_DIR)/spare_check.log
+
+spare_check_fails: $(ECO4_DIR)/final.odb eco/spare_check.tcl eco/spare_checks.tcl
+	@mkdir -p $(LOG_DIR)
+	! LAYOUT_DIR=$(ECO4_DIR) SPARE_CHECK_PLANT=1 $(PNR_RUN) eco/spare_check.tcl > $(LOG_DIR)/spare_check_fails.log 2>&1
+	grep "SPARE CHECK FAIL: spare input SPARE_[0-9]*_nand_0/A is on no net" $(LOG_DIR)/spare_check_fails.log
+	grep "SPARE CHECK FAIL: [0-9]* registers of the loops and the receive units lie beyond" \
+	  $(LOG_DIR)/spare_check_fails.log
+
+# Between the streams of releases 1.4 and 1.5
+.PHONY: eco4_xor
+eco4_xor: $(ECO3_DIR)/$(DESIGN_NAME).gds $(ECO4_DIR)/$(DESIGN_NAME).gds scripts/gds_xor.py
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT_EDITOR_RUN) -r scripts/gds_xor.py -rd first=$(ECO3_DIR)/$(DESIGN_NAME).gds \
+	  -rd second=$(ECO4_DIR)/$(DESIGN_NAME).gds -rd threads=4 -rd report=$(ECO4_DIR)/xor.txt 2>&1 | tee $(LOG_DIR)/eco4_xor.log
+	test -s $(ECO4_DIR)/xor.txt

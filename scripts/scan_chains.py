@@ -313,6 +313,18 @@ def main():
     if len(set(on_chains)) != len(on_chains):
         raise SystemExit("FAIL a flop lies on two chains")
     missing = scan_flops - set(on_chains)
+
+    # A spare flop holds its data, scan and reset inputs at a tie cell's output and drives nothing, so it
+    # belongs to no chain.
+    def tied(net):
+        return net is not None and netlist.cells.get(netlist.driver.get(net, ("", ""))[0], "").startswith("sg13g2_tie")
+
+    spares = {flop for flop in missing
+              if all(tied(netlist.pins[flop].get(pin)) for pin in ("D", "SCD", "SCE", "RESET_B"))
+              and not netlist.readers.get(netlist.pins[flop].get("Q"))}
+    if spares:
+        print(f"{len(spares)} spare flops, every input but the clock tied and the output open, are on no chain")
+    missing -= spares
     if missing:
         raise SystemExit(f"FAIL {len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
