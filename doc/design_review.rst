@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, before design work, by working concrete cases
 through it. A second reading of the plan later added the cases S1 to S5, and the plan of the decap ECO of
-release 1.4 the cases D1 to D5. Each row gives the failing case, its
+release 1.4 the cases D1 to D5, and that of the spare ECO of release 1.5 the cases E1 to E4. Each row gives the failing case, its
 severity, the fix now in the specification, the bench run or flow run that covers it, and its result on the
 frozen RTL. Bench runs are named
 by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
@@ -213,3 +213,36 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - size, placement and power groups of the placement trial's sign-off run
      - the ceiling counts the synthesized netlist (53,894 cells), and placed cells and utilization leave the
        decaps out, so none was capped
+   * - E1
+     - Spare flops with a tied ``CLK`` could be listed by the timer as unclocked registers, 68 pins in every
+       mode, and fail sign-off's ``constrained`` check.
+     - serious
+     - A scratch run of sign-off's timing group on a copy with the clocks tied decides it. If they are reported,
+       each spare flop joins the nearest ``clk`` leaf within the fanout limit.
+     - ``signoff run signoff/eisack_eco4.toml --only timing`` on the scratch layout, with its own ``--out``
+     - ``constrained`` passed 33 of 33 items with the clocks tied, so the flops stay on their tie; the same
+       run failed ``parasitics`` on the 34 tie nets, whose names equalled their tie cells', and the nets were
+       renamed
+   * - E2
+     - Spreading the clusters by cell count breaks the 150 um reach of the loop and receive registers.
+     - serious
+     - Clusters are placed by the reach rules first, and a script checks both distances before routing and on
+       the final database.
+     - ``make spare_check`` and its failing case
+     - the rules cannot be met with 34 clusters on this layout (a greedy cover takes 61); the ECO places each
+       cluster where it reaches the largest share still out of reach, leaving 149 of 2,951 registers beyond
+       150 um and 1,016 of 63,388 logic cells beyond 300 um, listed in ``signoff/pending``
+   * - E3
+     - The ``[frozen]`` ``layers`` key compares nothing below Metal1, so a "metal-only" ECO that resized a cell
+       would pass under it.
+     - serious
+     - The metal-only procedure keeps ``base_layers``, and ``layers`` names only routing layers that the change
+       leaves alone.
+     - specification, Spare cells, Metal-only ECO
+     - written into the procedure; no metal-only ECO has been made
+   * - E4
+     - 35 clusters would leave under 330 um2 below 56.5% utilization, four antenna diodes.
+     - minor
+     - 34 clusters.
+     - placement group and utilization goal of ``signoff/eisack_eco4.toml``
+     - 34 clusters placed

@@ -1255,3 +1255,112 @@ Test
   with ``test_mode`` high and ``rst_n`` high throughout. The target is 95% test coverage, which is detected
   faults over all faults less those proved redundant and those that the test protocol cannot reach. Every
   class of fault that keeps the figure lower is listed with its count and cause in the run record.
+
+Spare cells
+-----------
+
+Release 1.4 fills every free site with decaps, so a fix found after tapeout would find no cell to use and
+would need new base layers. The spare ECO (``eco/spare.tcl``, ``make eco_spare``) puts 34 clusters of spare
+cells into the routed database of 1.4 in place of decaps and fill, ties their inputs and routes only the tie
+nets. No logic cell moves, and no RTL, constraint or logic cell changes.
+
+.. list-table:: One cluster, 14 cells and 243 um2
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's scan flop, on no chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - gates
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4``
+     - 1 each
+     - gates and a driver
+   * - ``sg13g2_tielo``
+     - 1
+     - holds every input of the cluster low
+
+Every input of a cluster, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` included, is on the tie
+net ``SPARE_<n>_low``, so each spare flop stays in reset. Outputs are open. The cells are named
+``SPARE_<n>_<role>`` and the decaps and fill put back beside them ``SPARE_REFILL_<k>``. A scratch run of
+sign-off's timing group on the layout with tied clock pins reported no unclocked register, so the flops are not
+put on the clock tree.
+
+Placement
+~~~~~~~~~
+
+A cluster takes decap and fill sites in two neighbouring rows within 40 um of its centre. Its cells sit only
+where no Metal1 of another net comes within 0.3 um of their outline, so that no routed wire has to move. Each
+decap or fill cell under a spare is removed, and what is left of its extent gets decaps and fill again. The
+centre of a cluster is the centre of its cells' outline.
+
+The rules set for reach were every register of the 22 one-cycle loops (the accumulators and their decisions,
+and the NCO phase) and of the receive units within 150 um (Manhattan) of a cluster, and every logic cell within
+300 um. On the layout of 1.4 they cannot both be met with 34 clusters. The registers are spread further than
+the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to 0.47 mm), and
+a greedy cover of the free places takes 50 clusters for the registers and 61 in all. The count is held at 34
+by the utilization, which must still read 56%. The ECO therefore places each cluster where it reaches the
+largest share of the registers still out of reach plus the largest share of the logic cells still out of
+reach. ``make spare_check`` measures the result on the final database, and the miss stands in
+``signoff/pending``.
+
+.. list-table:: Worst distance to the nearest cluster centre, by unit (release 1.5)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers of the loops or receive units, um
+     - any cell, um
+   * - receive units
+     - 2,240
+     - 244.7
+     - 149.3 (other than those registers)
+   * - offset accumulators
+     - 867
+     - 223.2
+     - 247.5
+   * - channels 0 to 5, each
+     - 957
+     - 169.7 to 243.8
+     - 271.7 to 447.3
+   * - transmit units
+     - 2,022
+     - \-
+     - 478.9
+   * - host, BIST and resets
+     - 465
+     - \-
+     - 306.1
+   * - gates and buffers without a unit name
+     - 52,052
+     - \-
+     - 495.2
+
+In all, 149 of the 2,951 registers lie beyond 150 um and 1,016 of the 63,388 logic cells beyond 300 um.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+No metal-only ECO is made until a change asks for one. When one is, it is a script on the released database,
+as every ECO here is:
+
+1. Choose spares in the nearest clusters to the logic that changes, and check their drive against the loads.
+2. Disconnect each chosen input from ``SPARE_<n>_low`` and connect it to its new net. Connect the outputs.
+   Leave every input that is not used on the tie. A flop that is used takes its clock from the nearest leaf
+   of the ``clk`` tree within the fanout limit of 8, and its reset from the design's reset net.
+3. Destroy the wires of every net whose pins changed, and route them by an incremental global and detailed
+   route with antenna repair. Antenna repair places no diode, since that changes the base layers. A net that
+   needs one is routed again with a jumper instead.
+4. Write the database, netlist, extraction and stream as for any ECO, and sign the layout off with its own
+   configuration.
+
+The configuration's ``[frozen]`` table holds the released final DEF as ``start`` and keeps ``ports``,
+``clock_tree``, ``pins``, ``pin_order``, ``outline`` and ``base_layers``. The last holds the same cells in the
+same places, fill included, which is what keeps every mask below Metal1 (wells, Activ, implants, GatPoly and
+Cont) as it was. The ``layers`` key compares wires, vias and fill on the layers that it names, and the database
+holds none below Metal1, so it can hold only routing layers that the change must leave alone. ``logic`` is
+not kept, because a metal-only change alters the netlist, and the change is proved against its RTL by the
+``equiv`` and ``rtl`` checks instead.
