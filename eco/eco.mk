@@ -165,6 +165,12 @@ spare_check_fails: $(ECO4_DIR)/final.odb eco/spare_check.tcl eco/spare_checks.tc
 	grep "SPARE CHECK FAIL: [0-9]* registers of the loops and the receive units lie beyond" \
 	  $(LOG_DIR)/spare_check_fails.log
 
+# The nets that the spare ECO added, rewired or routed again, from the DEFs of releases 1.4 and 1.5
+.PHONY: spare_routing
+spare_routing: $(ECO3_DIR)/final.def $(ECO4_DIR)/final.def scripts/def_routing_diff.py
+	python3 scripts/def_routing_diff.py $(ECO3_DIR)/final.def $(ECO4_DIR)/final.def > $(ECO4_DIR)/routing_diff.txt
+	head -n 1 $(ECO4_DIR)/routing_diff.txt
+
 # Between the streams of releases 1.4 and 1.5
 .PHONY: eco4_xor
 eco4_xor: $(ECO3_DIR)/$(DESIGN_NAME).gds $(ECO4_DIR)/$(DESIGN_NAME).gds scripts/gds_xor.py
