@@ -1301,7 +1301,7 @@ The rules set for reach were every register of the 22 one-cycle loops (the accum
 and the NCO phase) and of the receive units within 150 um (Manhattan) of a cluster, and every logic cell within
 300 um. On the layout of 1.4 they cannot both be met with 34 clusters. The registers are spread further than
 the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to 0.47 mm), and
-a greedy cover of the free places takes 50 clusters for the registers and 61 in all. The count is held at 34
+a greedy cover of the free places takes 49 clusters for the registers and 60 in all. The count is held at 34
 by the utilization, which must still read 56%. The ECO therefore places each cluster where it reaches the
 largest share of the registers still out of reach plus the largest share of the logic cells still out of
 reach. ``make spare_check`` measures the result on the final database, and the miss stands in
@@ -1339,7 +1339,8 @@ reach. ``make spare_check`` measures the result on the final database, and the m
      - \-
      - 495.2
 
-In all, 149 of the 2,951 registers lie beyond 150 um and 1,016 of the 63,388 logic cells beyond 300 um.
+In all, 142 of the 2,951 registers lie beyond 150 um (the furthest 244.7 um) and 1,096 of the 63,388 logic
+cells beyond 300 um.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
