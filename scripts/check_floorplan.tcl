@@ -301,8 +301,41 @@ if {$stitched == 0} {
   if {$spread > $scan_balance} {
     fail chains "chain lengths differ by $spread flops"
   }
-  if {[dict size $seen] != [llength $scan_flops]} {
-    fail chains "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops are in no chain"
+  # A spare flop holds its data, scan and reset inputs at a tie cell and drives nothing, so it belongs to no
+  # chain.
+  set spares 0
+  set missing 0
+  foreach inst $scan_flops {
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    set tied 1
+    foreach pin {D SCD SCE RESET_B} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+          }
+        }
+      }
+      if {![string match sg13g2_tie* $driver]} {
+        set tied 0
+      }
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$tied && ($output eq "NULL" || [llength [$output getITerms]] <= 1)} {
+      incr spares
+    } else {
+      incr missing
+    }
+  }
+  if {$spares} {
+    puts "$spares spare flops, their inputs but the clock tied and their output open, are in no chain"
+  }
+  if {$missing} {
+    fail chains "$missing scan flops are in no chain"
   }
 }
 
