@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
 ``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
-ECO's, which wrote the same figures, and run M for the decap ECO's). One row per run that decided something. Figures are from
+ECO's, which wrote the same figures, run M for the decap ECO's and run N for the spare ECO's). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -313,3 +313,24 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.2%
      - ``2026-12-22_decap_eco.rst``
+   * - spare clock trial, scratch copy with tied clock pins
+     - working copy ahead of ``92820d7``
+     - sign-off timing group alone: ``constrained`` passed, ``parasitics`` failed on the tie nets' names
+     - +0.807
+     - 0.00
+     - +0.116
+     - \-
+     - \-
+     - 56.5%
+     - ``2026-12-22_spare_eco.rst``
+   * - sign-off run N, release 1.5, ``make signoff`` from a clean checkout
+     - ``c8ca1ce``
+     - whole sign-off run of the spare ECO, ``SIGNOFF PASS``; own checks with the spare check failing on its
+       reach rules and the routed floorplan rules failing on the spare flops (fixed in ``64f3a92``)
+     - +0.807
+     - 0.00
+     - +0.116
+     - \-
+     - 0
+     - 56.5%
+     - ``2026-12-22_spare_eco.rst``
