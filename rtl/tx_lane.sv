@@ -55,6 +55,8 @@ module tx_lane
   } path_state_t;
 
   typedef struct packed {
+    logic        due;                             // the action's offset move is still to come
+    logic [1:0]  late;                            // action whose H3 was not sent, moved at the next H2
     logic [14:0] prbs;                            // tributary PRBS, next bit in bit 14
     path_state_t path;
   } low_state_t;
@@ -497,6 +499,8 @@ module tx_lane
   logic [3:0]   target_offset_row;
   logic [6:0]   target_offset_column;
   logic [1:0]   target_action;
+  logic         late_move;
+  logic [1:0]   offset_action;
   logic [1:0]   word_action;
   logic [9:0]   word_pointer;
   logic [9:0]   inversion;
@@ -533,6 +537,12 @@ module tx_lane
                              ^ (aligned ? OFFSET_ALIGNED : 4'd0);
   assign target_offset_column = s3.target_high ? high_base.offset_column : low_base.path.offset_column;
   assign target_action = s3.target_high ? high_base.action : low_base.path.action;
+
+  // A new AU-4 pointer can move the VC-4 between a TU-3's H2 and its H3, so that the H3 is not sent. The
+  // action of that frame then moves the offset at the TU-3's next H2, without justification bytes, which is
+  // where the receiver applies it.
+  assign late_move = s3.kind == KIND_H2 && !aligned && low_base.late != ACTION_NONE;
+  assign offset_action = late_move ? low_base.late : target_action;
 
   // Pointer word NNNN SS IDIDIDIDID
   assign word_action = s3.kind == KIND_H1 ? decision_action_now : target_action;
@@ -586,7 +596,7 @@ module tx_lane
   always_comb begin
     offset_next_row = target_offset_row;
     offset_next_column = target_offset_column;
-    case (target_action)
+    case (offset_action)
       ACTION_INCREMENT: begin
         if (target_offset_column == 7'd0) begin
           offset_next_column = offset_radix_last;
@@ -628,7 +638,7 @@ module tx_lane
   assign write_pointer = (s3.kind == KIND_H1 && decision_action_now == ACTION_NEW)
                          || (s3.kind == KIND_H2
                              && (target_action == ACTION_INCREMENT || target_action == ACTION_DECREMENT));
-  assign write_offset = s3.update && target_action != ACTION_NONE;
+  assign write_offset = (s3.update && target_action != ACTION_NONE) || late_move;
   assign new_pointer = (s3.kind == KIND_H1 ? decision_value_now : pointer_step)
                        ^ (aligned ? POINTER_ALIGNED : 10'd0);
   assign new_offset_row = offset_next_row ^ (aligned ? OFFSET_ALIGNED : 4'd0);
@@ -722,6 +732,10 @@ module tx_lane
     end
     if (write_low && write_action) begin
       low_write.path.action = decision_action_now;
+      low_write.due = decision_action_now != ACTION_NONE;
+      if (low_base.due) begin
+        low_write.late = low_base.path.action;
+      end
     end
     if (write_high && write_pointer) begin
       high_write.pointer = new_pointer;
@@ -736,6 +750,12 @@ module tx_lane
     if (write_low && write_offset) begin
       low_write.path.offset_row = new_offset_row;
       low_write.path.offset_column = offset_next_column;
+    end
+    if (write_low && s3.update) begin
+      low_write.due = 1'b0;
+    end
+    if (write_low && late_move) begin
+      low_write.late = ACTION_NONE;
     end
     if (write_high && write_events[0]) begin
       high_write.increments = event_next;
@@ -774,6 +794,8 @@ module tx_lane
       low_write.prbs = '0;
       low_write.path.pointer = '0;
       low_write.path.action = '0;
+      low_write.due = 1'b0;
+      low_write.late = '0;
       low_write.path.offset_row = '0;
       low_write.path.offset_column = '0;
     end
