@@ -45,7 +45,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Shift in sites to the left, nearest first, at which the larger cell touches no other cell, or "none"
+# Row extents by their lower edge. Rows are cut at the macros, so one edge can hold several.
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  dict lappend row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+}
+
+proc inside_row {y x_min x_max} {
+  global row_spans
+  foreach span [dict get $row_spans $y] {
+    lassign $span low high
+    if {$x_min >= $low && $x_max <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Shift in sites to the left, nearest first, at which the larger cell stays in its row and touches no other
+# cell, or "none"
 proc room_for {inst master reach} {
   global row_cells site_width
   set box [$inst getBBox]
@@ -56,7 +75,7 @@ proc room_for {inst master reach} {
   foreach shift $shifts {
     set x_min [expr {[$box xMin] - $shift * $site_width}]
     set x_max [expr {$x_min + [$master getWidth]}]
-    set free 1
+    set free [inside_row [$box yMin] $x_min $x_max]
     foreach cell [dict get $row_cells [$box yMin]] {
       lassign $cell low high name
       if {$name ne [$inst getName] && $low < $x_max && $high > $x_min} {
