@@ -226,7 +226,10 @@ def main():
                 gain[block] = numpy.where(available[block], within(points[block], uncovered, reach).sum(axis=1), -1)
             best = int(numpy.argmax(gain))
             if gain[best] <= 0:
-                sys.exit(f"spare plan: {len(uncovered)} cells lie beyond {reach} um of every free place ({reason})")
+                # No free place reaches these, so no count of clusters meets the rule, and the spare check
+                # reports them.
+                print(f"spare plan: {len(uncovered)} cells lie beyond {reach} um of every free place ({reason})")
+                break
             take(best, reason)
             uncovered = uncovered[~within(points[best:best + 1], uncovered, reach)[0]]
 
