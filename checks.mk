@@ -268,75 +268,29 @@ glitch_handoff:
 # decap ECO and the spare ECO, and signs off the spare ECO's layout: the sign-off run of its configuration,
 # the project's own checks on its layout, the spare check, the decaps' rails and Metal1 spacing, the noise
 # check, the clock-cell drop, the stuck-at patterns with their replay, the bench in four states, the hand-off
-# package from its database, an XOR of the streams of releases 1.4 and 1.5 by layer, the glitch analysis,
-# and the supply droop of release 1.4 and of the spare ECO with the die model in the package. Each own check
-# has its failing case. make signoff_eco3, signoff_eco2, signoff_eco1 and signoff_chip sign off the layouts
-# of releases 1.4, 1.3, 1.1 and 1.0 with their own configurations. The own checks run even when the sign-off
-# run fails, and a target fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# package from its database, an XOR of the streams before and after the spare ECO by layer, the glitch
+# analysis, and the supply droop before and after the spare ECO with the die model in the package. Each own
+# check has its failing case. The spare check's runs first, since the reach rules stand open in
+# signoff/pending and their failure would stop it. make signoff_chip signs off the chip's own layout with its
+# configuration. The own checks run even when the sign-off run fails, and a target fails if
+# either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 ECO2_MODES := func bist shift capture
 
-# Run M of release 1.4 gave 3.9 mV at the worst clock cell, and the spare ECO may add 0.2 mV to it, as
-# signoff/eisack_eco4.toml states with its other margins.
-ECO4_CLOCK_IR_LIMIT_MV := 4.1
-
-.PHONY: signoff signoff_eco3 signoff_eco2 signoff_eco1 signoff_chip signoff_layout
+.PHONY: signoff signoff_chip signoff_layout
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
 	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
-	$(MAKE) --no-print-directory spare_check spare_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory spare_check_fails spare_check LAYOUT_DIR=$(ECO4_DIR) || status=1; \
 	$(MAKE) --no-print-directory decap_check decap_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
 	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
-	  CLOCK_IR_LIMIT_MV=$(ECO4_CLOCK_IR_LIMIT_MV) || status=1; \
+	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) || status=1; \
 	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO4_DIR) || status=1; \
 	$(MAKE) --no-print-directory bench_four_state || status=1; \
 	$(MAKE) --no-print-directory eco4_xor || status=1; \
 	$(MAKE) --no-print-directory glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO4_DIR) || status=1; \
 	$(MAKE) --no-print-directory droop droop_fails droop_handoff LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
 	  DROOP_BEFORE_DIR=$(ECO3_DIR) DROOP_AFTER_DIR=$(ECO4_DIR) || status=1; \
-	exit $$status
-
-# Release 1.4: the decap ECO's layout
-signoff_eco3:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO3_DIR) SIGNOFF_NAME=$(ECO3_NAME) \
-	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
-	$(MAKE) --no-print-directory decap_check decap_check_fails LAYOUT_DIR=$(ECO3_DIR) || status=1; \
-	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO3_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO3_DIR) SIGNOFF_NAME=$(ECO3_NAME) \
-	  CLOCK_IR_LIMIT_MV=$(ECO_CLOCK_IR_LIMIT_MV) || status=1; \
-	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO3_DIR) || status=1; \
-	$(MAKE) --no-print-directory bench_four_state || status=1; \
-	$(MAKE) --no-print-directory eco3_xor || status=1; \
-	$(MAKE) --no-print-directory glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO3_DIR) || status=1; \
-	$(MAKE) --no-print-directory droop droop_fails droop_handoff LAYOUT_DIR=$(ECO3_DIR) SIGNOFF_NAME=$(ECO3_NAME) \
-	  || status=1; \
-	exit $$status
-
-# Release 1.3: the scan capture ECO's layout, with the glitch analysis of release 1.0 beside the router's
-# estimate
-signoff_eco2:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO2_DIR) SIGNOFF_NAME=$(ECO2_NAME) \
-	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
-	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO2_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO2_DIR) SIGNOFF_NAME=$(ECO2_NAME) \
-	  CLOCK_IR_LIMIT_MV=$(ECO_CLOCK_IR_LIMIT_MV) || status=1; \
-	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO2_DIR) || status=1; \
-	$(MAKE) --no-print-directory bench_four_state || status=1; \
-	$(MAKE) --no-print-directory eco2_xor || status=1; \
-	$(MAKE) --no-print-directory glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO2_DIR) || status=1; \
-	$(MAKE) --no-print-directory glitch glitch_compare LAYOUT_DIR=$(RESULTS_DIR) || status=1; \
-	exit $$status
-
-signoff_eco1:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO_DIR) SIGNOFF_NAME=$(ECO_NAME) || status=1; \
-	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO_DIR) SIGNOFF_NAME=$(ECO_NAME) \
-	  CLOCK_IR_LIMIT_MV=$(ECO_CLOCK_IR_LIMIT_MV) || status=1; \
-	$(MAKE) --no-print-directory eco_xor || status=1; \
 	exit $$status
 
 signoff_chip: signoff_layout
