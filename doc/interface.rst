@@ -260,7 +260,8 @@ Receive registers
      - ``RX_CONTROL``
      - RW
      - ``0x1801``
-     - [0] descrambler enable, [15:8] LOF time in frames (1 to 255, 0 counts as 1)
+     - [0] descrambler enable, which acts from the next word, also in mid-frame, [15:8] LOF time in frames
+       (1 to 255, 0 counts as 1)
    * - ``0x0101``
      - ``RX_STRUCTURE``
      - RW
@@ -313,7 +314,7 @@ Transmit registers
      - ``TX_CONTROL``
      - RW
      - ``0x1``
-     - [0] scrambler enable
+     - [0] scrambler enable, which acts from the next word, also in mid-frame
    * - ``0x0201``
      - ``TX_STRUCTURE``
      - RW
@@ -329,7 +330,7 @@ Transmit registers
      - RW
      - 0
      - [31:0] signed frequency offset of path ``p``, in units of 2^-32 justification per ``clk`` cycle.
-       Magnitudes above 73644 act as 73644.
+       A write is limited to a magnitude of 73644, and a read returns the offset in effect.
    * - ``0x0220 + p``
      - ``TX_POINTER[p]``
      - RW
@@ -360,16 +361,20 @@ Transmit registers
      - ``SEQ_STATUS``
      - RO
      - 0
-     - [0] high engine running, [1] low engine running, [15:8] high engine entry, [23:16] low engine entry
+     - [0] high engine running, [1] low engine running, [15:8] high engine entry, [23:16] low engine entry.
+       Reads 0 while the transmit reset holds.
 
 The pointer reset value depends on ``TX_STRUCTURE`` only through the path type, so a TU-3 path starts at 0
-and an STS-1 path at 522. A path's maximum pointer is 782 (AU-4, STS-1) or 764 (TU-3).
+and an STS-1 path at 522. A path's maximum pointer is 782 (AU-4, STS-1) or 764 (TU-3). In a SONET group
+``g``, ``TX_POINTER[g]`` reads 522, and the offset, pattern and host requests of path ``g`` are discarded
+without setting ``TX_DROPPED``.
 
 Pattern memory entries
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each engine steps through its own pattern memory from the first entry to the last and then starts again at
-the first, for as long as its run bit is 1. One entry is one action on every path in the engine's mask.
+the first, for as long as its run bit is 1. When the first entry is above the last, the engine steps up
+through 255 and on from 0. One entry is one action on every path in the engine's mask.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +391,12 @@ the first, for as long as its run bit is 1. One entry is one action on every pat
      - ignored
 
 The engine counts ``wait`` frame starts, then raises the action as a request on each path of its mask, then
-moves to the next entry. The patterns of the requirements are written as follows:
+moves to the next entry. The first entry's wait counts frame starts from a few cycles after the run bit is set
+or the transmit reset ends, so the frame that begins at the release is not counted. A write of ``SEQ_HIGH`` or
+``SEQ_LOW`` while the engine runs does not restart it. The engine goes on from its entry and moves to the new
+first entry after it reaches the last.
+
+The patterns of the requirements are written as follows:
 
 - single: one entry with the action, first entry equal to last, and the run bit cleared by the host after
   ``SEQ_STATUS`` shows that the entry has been passed;
@@ -403,20 +413,23 @@ Each path has one arbiter in front of its pointer generator. It holds at most on
 offset accumulator, one from the pattern engine and one pointer write from the host.
 
 - A path acts at most once in four frames: after an increment, decrement or new pointer in frame ``n``, the
-  next action can be in frame ``n + 4`` at the earliest.
+  next action can be in frame ``n + 4`` at the earliest. Frames are counted as the path's own H1 bytes pass,
+  so a TU-3 whose H1 a new AU-4 pointer brings twice, or not at all, in one line frame counts two frames or
+  none there.
 - When a path may act, a pending host pointer write goes first, then a pattern request, then an offset
   request.
-- A pending pattern request and a pending offset request of opposite direction cancel each other. Both are
-  removed and nothing is sent.
+- A pattern request and an offset request of opposite direction cancel each other as soon as both are
+  pending. Both are removed and nothing is sent.
 - A new request from a source that still has one pending replaces nothing. It is dropped, and bit ``p`` of
   ``TX_DROPPED`` and bit 3 of ``IRQ_STATUS`` are set.
-- A pattern request for a new pointer is never cancelled by an offset request, and it removes a pending offset
-  request without setting ``TX_DROPPED``.
+- A pattern request for a new pointer is never cancelled by an offset request. It removes the offset request
+  pending at its arrival without setting ``TX_DROPPED``, and a later offset request waits behind it.
 
 Channel registers
 -----------------
 
-Channel ``i`` occupies ``0x0400 + 0x40*i`` onwards. Offsets are given below.
+Channel ``i`` occupies ``0x0400 + 0x40*i`` onwards. Offsets are given below. The word at which a register
+write, a change of hold or a path event reaches a channel is not specified.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +455,7 @@ Channel ``i`` occupies ``0x0400 + 0x40*i`` onwards. Offsets are given below.
      - ``CH_DECIMATION``
      - RW
      - 0
-     - [8:0] keep one sample in ``D + 1``
+     - [8:0] keep one sample in ``D + 1``, counting only samples that are neither held nor settling
    * - ``0x03``
      - ``CH_PRETRIGGER``
      - RW
@@ -458,12 +471,15 @@ Channel ``i`` occupies ``0x0400 + 0x40*i`` onwards. Offsets are given below.
      - ``CH_SETTLE``
      - RW
      - 1024
-     - [15:0] samples for which peaks and capture stay paused after a hold ends
+     - [15:0] samples for which peaks and capture stay paused after a hold ends. The value held at the end
+       of a hold applies, so a later write takes effect at the next hold end.
    * - ``0x06``
      - ``CH_STATUS``
      - RO
-     - 0
-     - [0] hold, [1] settling, [2] capture running, [3] capture done, [4] triggered, [24:16] write address
+     - ``0x1``
+     - [0] hold, which follows the hold rules whether or not the channel is enabled, so it is set after
+       reset while the line is OOF, [1] settling, [2] capture running, [3] capture done, [4] triggered,
+       [24:16] write address
    * - ``0x07``
      - ``CH_TRIGGER_ADDRESS``
      - RO
@@ -472,8 +488,11 @@ Channel ``i`` occupies ``0x0400 + 0x40*i`` onwards. Offsets are given below.
    * - ``0x08``
      - ``CH_FREQUENCY``
      - RO
-     - see text
-     - [31:0] bits 39 to 8 of the NCO frequency word
+     - ``0x0001268E``
+     - [31:0] bits 39 to 8 of the NCO frequency word. Until the channel takes its first word after a chip or
+       channel reset, it reads bits 39 to 8 of ``Fn`` of its selected tributary's type (``0x0001268E`` DS3,
+       ``0x0000E24A`` E3). A channel disabled after it has run reads its last ``F``, or ``Fn + (Q >>> 16)``
+       while held.
    * - ``0x09``
      - ``CH_PEAK_CLEAR``
      - WO
@@ -517,7 +536,10 @@ Capture memory
 ~~~~~~~~~~~~~~
 
 Each kept sample is written as one 32-bit word, the selected capture source in the sample format above.
-The write address starts at 0 when the channel is enabled or armed and wraps from 511 to 0.
+The write address starts at 0 when the channel is enabled or armed and wraps from 511 to 0. An enable, a
+restart or an arm also starts the decimation count again, so the first sample after it that is neither held
+nor settling is kept. After a write of ``CH_DECIMATION`` while the channel runs, the phase of the count is not
+specified, and the next kept sample comes within ``D + 1`` counted samples (two when ``D`` is written 0).
 
 - Continuous mode: every kept sample is written while the channel is enabled and neither held nor settling.
 - One-shot mode: writing arm clears done and triggered and starts writing at address 0. The first trigger
@@ -526,6 +548,9 @@ The write address starts at 0 when the channel is enabled or armed and wraps fro
   point, while a trigger event before then is ignored. After ``512 - CH_PRETRIGGER`` more samples, writing stops and
   done is set, together with bit ``8+i`` of ``IRQ_STATUS``. The record then holds 512 samples in write order,
   the oldest at the write address shown in ``CH_STATUS``.
+- A sample counts as written, and takes its address, at its word, although its value reaches the memory up to
+  13 cycles later. A trigger that comes with a sample's word is taken before that sample, so the trigger
+  address is that sample's. A sample still in the filters when an arm acts is written at its old address.
 
 Memory BIST
 -----------
@@ -583,7 +608,9 @@ Resets
      - effect
    * - ``rst_n`` low
      - Everything returns to its reset value, registers included. ``tx_clk`` stops low and ``tx_data`` is zero.
-       SPI frames are ignored. The first frame may start 1 us after ``rst_n`` rises.
+       SPI frames are ignored. The first frame may start 1 us after ``rst_n`` rises. The receive side takes
+       the words sampled from the third rising edge of ``rx_clk`` after ``rst_n`` rises, behind one zero word,
+       and drops those before it.
    * - receive (``SOFT_RESET[0]``)
      - The receive FIFO is emptied and stays empty, alignment returns to OOF, pointer states to NORM with
        pointer 0, and the receive status and event registers to their reset values. Channels see no words and
@@ -637,4 +664,8 @@ Simultaneous requests
      - The record starts again from address 0 with nothing triggered, and stays armed. A trigger in the same
        cycle is not taken.
    * - write of ``RX_STRUCTURE`` or ``TX_STRUCTURE`` while traffic runs
-     - Takes effect at the next frame start. The affected paths then restart as from reset.
+     - Takes effect at the next frame start. A transmit path restarts when its group's type or its
+       tributary's DS3/E3 type changes, with its pointer at the reset value, its PRBS at all ones and its
+       pending requests removed, and keeps its ``TX_EVENTS``. A receive path restarts when its group's type
+       changes, and its ``PATH_EVENTS`` are cleared. A channel whose tributary changes between DS3 and E3
+       restarts as for a new tributary, without a hold, when the change takes effect.
