@@ -100,7 +100,10 @@ whose positions are counted in transmission order from the byte after H3.
      - 764
 
 A pointer sent in frame ``n`` applies from the byte after its H3 to the H3 of frame ``n + 1``. The container
-byte at payload position ``x`` has index ``(x - unit * pointer) mod size``.
+byte at payload position ``x`` has index ``(x - unit * pointer) mod size``. When a new AU-4 pointer moves the
+VC-4 after a TU-3's H1 and H2 and before its H3, that H3 never passes. The TU-3's change of that frame (new
+pointer, increment or decrement) then applies from its next H2, without the H3 byte or the stuff byte of a
+justification. Transmitter and receiver follow the same rule.
 
 - Increment: the I bits are inverted in frame ``n``. The ``unit`` bytes after H3 in frame ``n`` carry no data
   (sent as zero), and the pointer is one higher from the byte after them.
@@ -121,12 +124,16 @@ and H3, and rows 3 to 8 are fixed stuff.
 The VC-3 of index ``i`` has row ``i / 85`` and column ``i % 85``. Column 0 is the path overhead, with J1 at index
 0 and C2 = ``0x04`` at row 2. Columns 1 to 84 are container columns 0 to 83.
 
+In the VC-4 and the VC-3, J1 and every other path overhead byte apart from C2 are sent as zero, and the
+receiver ignores the whole path overhead.
+
 STS-1
 ~~~~~
 
 The SPE of index ``i`` has row ``i / 87`` and column ``i % 87``. Column 0 is the path overhead, with J1 at index
-0 and C2 = ``0x04`` at row 2. Columns 29 and 58 are fixed stuff. The other columns, in order, are container
-columns 0 to 83.
+0 and C2 = ``0x04`` at row 2. J1 and every other path overhead byte apart from C2 are sent as zero, and the
+receiver ignores the whole path overhead. Columns 29 and 58 are fixed stuff. The other columns, in order, are
+container columns 0 to 83.
 
 Tributary container
 ~~~~~~~~~~~~~~~~~~~
@@ -162,7 +169,8 @@ but the positions of the C and S bits within the row are this chip's own. They m
 standard's figure before the chip can talk to other equipment.
 
 The tributary bits are a PRBS of ``1 + x^14 + x^15`` for each tributary, from a generator set to all ones by
-the transmit reset. Every information bit and every S bit that carries data takes the next bit.
+the transmit reset. Its oldest stage is sent first, so the first fifteen bits after the transmit reset are
+ones. Every information bit and every S bit that carries data takes the next bit.
 
 Transmit
 --------
@@ -243,9 +251,11 @@ Pointer interpretation
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One engine interprets the 16 pointers, keeping each path's state in a register array. It reads H1 and H2 of
-each path as they pass. For a TU-3, the pointer bytes are found through the VC-4 of its AU-4. Each H1 and H2
-pair is classified as follows, with majority votes of three of the five I bits and three of the five D bits
-against the accepted pointer, and N enabled (``1001``) or disabled (``0110``) by three of its four bits.
+each path as they pass. For a TU-3, the pointer bytes are found through the VC-4 of its AU-4, and an H2 that
+passes without its H1 (a new AU-4 pointer moved the VC-4 between them) is read with the path's last H1 byte.
+Each H1 and H2 pair is classified as follows, with majority votes of three of the five I bits and three of the
+five D bits against the accepted pointer, and N enabled (``1001``) or disabled (``0110``) by three of its four
+bits.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +306,7 @@ A few rules settle what the table leaves open.
 - In AIS and LOP every value within range with N disabled is a valid value, and inverted bits are not
   considered. New data taken from AIS or LOP is counted.
 - The count of eight for LOP takes invalid words and new values that do not complete three equal values.
-  AIS, normal, new data and justification words restart it.
+  AIS, normal, new data and justification words restart it, and in AIS so does every valid value.
 - Every entry into AIS or LOP from another state sets the alarm bits, AIS to LOP included.
 - While the aligner is OOF, the pointer states stand still.
 
@@ -344,12 +354,13 @@ update of that word:
 - ``Q = Q + ((e * 2^16) >>> ki)`` with ``Q`` a signed 56-bit integrator;
 - ``F = Fn + (e >>> kp) + (Q >>> 16)``.
 
-``>>>`` is an arithmetic shift (rounding towards minus infinity). While held, ``Q`` stands still and
-``F = Fn + (Q >>> 16)``. The new ``F`` applies from the word after the next sample, so ``F`` changes only at
-samples and follows the error of the sample before. The loop thus has a delay of one sample, which is
-negligible at its bandwidth, and the channel has eight words to compute the update with one shared adder and
-a shifter that moves a few bits a cycle. The defaults ``kp = 16`` and ``ki = 31`` give a critically damped loop with a natural
-frequency near 47 Hz, which removes the 72 kHz overhead gaps and the container's C and S gaps.
+``>>>`` is an arithmetic shift (rounding towards minus infinity). While held, ``Q`` stands still and a sample
+gives ``F = Fn + (Q >>> 16)``. The new ``F`` of every sample, held or not, applies from the word after the next
+sample, so ``F`` changes only at samples and follows the error of the sample before. The loop thus has a
+delay of one sample, which is negligible at its bandwidth, and the channel has eight words to compute the
+update with one shared adder and a shifter that moves a few bits a cycle. The defaults ``kp = 16`` and
+``ki = 31`` give a critically damped loop with a natural frequency near 47 Hz, which removes the 72 kHz
+overhead gaps and the container's C and S gaps.
 
 When the channel is enabled or its tributary changes, ``P`` is set to ``G * 2^24``, ``N`` to ``P``, ``Q`` to 0 and ``F`` to
 ``Fn``, and the filters and the word counter are cleared. When a hold ends, ``G`` is set to ``P[39:24]`` so the
@@ -397,7 +408,7 @@ Peaks and capture
 
 At each sample that is not held or settling, ``W`` and ``H`` update their maximum and minimum, and the kept
 samples (see ``CH_DECIMATION``) are written to the capture memory. Settling lasts ``CH_SETTLE`` samples after a
-hold ends.
+hold ends. It follows only the end of a hold, and an enable or a restart starts none.
 
 Hold
 ~~~~
@@ -775,12 +786,14 @@ port has an input or output delay and a load.
      - requirements
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - input 0 to 40 ns
-     - requirements
+     - input 0 to 40 ns after the falling edge
+     - requirements. In mode 0 the host launches them after the falling edge and the chip samples them on the
+       rising edge, so the chip has 10 ns of the 100 ns period.
    * - ``spi_miso``
      - ``spi_sclk``
-     - output 0 to 40 ns, 2 pF
-     - requirements for the delay. The load is one host input on a short trace.
+     - output 0 to 40 ns before the rising edge, 2 pF
+     - requirements for the delay. It leaves on the falling edge, and its 40 ns count to the host's sample on
+       the rising edge, so the chip has 10 ns. The load is one host input on a short trace.
    * - ``irq``
      - ``clk``
      - output 0 to 2 ns, 2 pF
@@ -788,7 +801,7 @@ port has an input or output delay and a load.
        the load is one host input on a short trace.
    * - ``rst_n``
      - asynchronous
-     - at most 8 ns to the first reset synchronizer stages
+     - at most one ``clk`` period (8.5734 ns) to the reset synchronizers and the SPI flops
      - released through synchronizers. The bound keeps the assertion within one cycle in every domain.
    * - ``rx_data``, ``rst_n``, ``spi_cs_n``, ``spi_mosi`` in the shift and capture modes
      - ``clk`` (50 ns)
