@@ -50,8 +50,10 @@ set_multicycle_path -setup -start 2 -from [get_clocks clk] -to [get_clocks tx_cl
 set_multicycle_path -hold -start 2 -from [get_clocks clk] -to [get_clocks tx_clk]
 
 # HOST
-set_input_delay -clock spi_sclk -max 40.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# The host works in SPI mode 0. It changes spi_cs_n and spi_mosi after the falling edge of spi_sclk, and the
+# chip samples them on the next rising edge. The host samples spi_miso on the rising edge.
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
