@@ -160,9 +160,13 @@ gds: $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 	  tee -a $(LOG_DIR)/gds_$(notdir $*).log
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session of their own, with that corner's libraries alone.
+# Each corner's Liberty and SPEF come from a session of their own, with that corner's libraries alone. The
+# corners' capacitance factors are sign-off's, max RC at the slow corner and min RC at the fast one.
 export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 CORNER_NAMES := slow typ fast
+CAPACITANCE_FACTOR_slow := 1.12
+CAPACITANCE_FACTOR_typ := 1
+CAPACITANCE_FACTOR_fast := 0.88
 MODE_NAMES := func bist shift
 HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
   $(foreach corner,$(CORNER_NAMES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
@@ -186,7 +190,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/final.odb flow/abstract.tcl
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef &: $(LAYOUT_DIR)/final.odb flow/timing_model.tcl \
   constraints/func.sdc constraints/board.sdc
 	@mkdir -p $(@D)
-	RESULTS_DIR=$(LAYOUT_DIR) CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/timing_model_$*.log
+	RESULTS_DIR=$(LAYOUT_DIR) CORNER=$* CAPACITANCE_FACTOR=$(CAPACITANCE_FACTOR_$*) $(PNR_RUN) flow/timing_model.tcl \
+	  2>&1 | tee $(LOG_DIR)/timing_model_$*.log
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef flow/mode_constraints.tcl $(SDC_FILES) \
   constraints/%.sdc

@@ -120,7 +120,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # PROPAGATED CLOCKS
-# Port delays count from the mean arrival of the registers, which the constraints find once the tree stands.
+# The constraints propagate the clocks once the tree stands. Port delays count from the edge at the clock's
+# pad, so the tree's insertion delay now counts against the port budgets.
 set ::clock_tree_built 1
 source flow/timing.tcl
 estimate_parasitics -placement

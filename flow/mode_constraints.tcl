@@ -6,8 +6,8 @@ read_db $::env(RESULTS_DIR)/final.odb
 read_spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_slow.spef
 
 # CONSTRAINTS
-# The mode's constraints are read after the tree, so the written file holds the port delays against the
-# registers that the tree put at the mean clock arrival, and no script of its own.
+# The mode's constraints are read as after the tree, so the written file propagates the clocks. Port delays
+# count from the edge at the clock's pad and are written as the constraints give them.
 set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
