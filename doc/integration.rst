@@ -36,13 +36,15 @@ from the reports of the sign-off run in the same make call (``make handoff_repor
      - final netlist, scan chains, clock and reset trees and repair buffers included. Board-level
        simulation and netlist checks.
    * - ``eisack_slow.lib``, ``eisack_typ.lib``, ``eisack_fast.lib``
-     - timing model per corner, in the functional mode with the board loads. Timing of the board or of a
-       system around the die.
+     - timing model per corner, in the functional mode with the board loads, each written on its own
+       corner's SPEF below. Timing of the board or of a system around the die.
    * - ``eisack_slow.spef``, ``eisack_typ.spef``, ``eisack_fast.spef``
-     - extracted parasitics per corner, for timing the netlist again
+     - extracted parasitics per corner, for timing the netlist again, at the RC that sign-off times. The
+       slow file has max RC and the fast file min RC, which scale the nominal capacitance by 1.12 and 0.88
+       in ``*C_UNIT``. The typical file has nominal RC. Resistance is nominal in all three.
    * - ``eisack_func.sdc``, ``eisack_bist.sdc``, ``eisack_shift.sdc``, ``eisack_capture.sdc``
-     - constraints per mode, as read after the clock tree. The capture mode's file is in the package of 1.2
-       only.
+     - constraints per mode, as read after the clock tree. The capture mode's file is in every package from
+       1.2 on.
    * - ``eisack_pad_order.csv``
      - every pad with its side, instance, net, pad cell and bond pad centre in um, counted counter-clockwise
        from the south-west corner. The bonding diagram and the package pin-out follow it.
