@@ -220,6 +220,8 @@ package eisack_model;
     int act[PATHS];
     int act_value[PATHS];
     bit stuff_pending[PATHS];
+    bit cut_pending[PATHS];      // build role: a change cut off before its H3, applied at the next H2
+    int cut_pointer[PATHS];
     bit [15:0] pointer_word[PATHS];
     longint h1_stamp[PATHS];     // caller's time of the word that carried H1
     int path_frame[PATHS];
@@ -307,6 +309,7 @@ package eisack_model;
       act[p] = ACT_NONE;
       act_value[p] = 0;
       stuff_pending[p] = 0;
+      cut_pending[p] = 0;
       path_frame[p] = 0;
       last_action_frame[p] = -100;
       state[p] = STATE_NORM;
@@ -484,6 +487,24 @@ package eisack_model;
       return v;
     endfunction
 
+    // CUT CHANGES
+    // A new AU-4 pointer can move the VC-4 after a TU-3's H1 and H2 and before its H3, so that neither the H3
+    // nor position 0 of the TU-3 passes in that frame. The TU-3's change of that frame then applies from its
+    // next H2, without the H3 byte of a decrement or the stuff byte of an increment.
+    function bit cut_applies(int p);
+      return p >= 4 && !sonet[path_group(p)] && act[p] != ACT_NONE;
+    endfunction
+
+    function int changed_pointer(int p);
+      int maximum = path_maximum(p, sonet[path_group(p)]);
+      case (act[p])
+        ACT_INC: return role == ROLE_RECEIVE ? accepted[p] : (ptr[p] == maximum ? 0 : ptr[p] + 1);
+        ACT_DEC: return role == ROLE_RECEIVE ? accepted[p] : (ptr[p] == 0 ? maximum : ptr[p] - 1);
+        ACT_NEW: return act_value[p];
+        default: return ptr[p];
+      endcase
+    endfunction
+
     // POINTER BYTES
     function byte unsigned h1_byte(int p, byte unsigned v);
       last_pointer_path[byte_slot] = p;
@@ -492,18 +513,25 @@ package eisack_model;
       if (role == ROLE_BUILD) begin
         bit sonet_group = sonet[path_group(p)];
         bit [1:0] ss = path_size_bits(p, sonet_group);
+        int base;
+        // The words of this frame already announce the pointer of a cut change.
+        if (cut_applies(p)) begin
+          cut_pending[p] = 1;
+          cut_pointer[p] = changed_pointer(p);
+        end
+        base = cut_pending[p] ? cut_pointer[p] : ptr[p];
         act[p] = request[p];
         act_value[p] = request_value[p];
         request[p] = ACT_NONE;
         case (act[p])
-          ACT_INC: pointer_word[p] = {4'b0110, ss, 10'(ptr[p]) ^ I_BITS};
-          ACT_DEC: pointer_word[p] = {4'b0110, ss, 10'(ptr[p]) ^ D_BITS};
+          ACT_INC: pointer_word[p] = {4'b0110, ss, 10'(base) ^ I_BITS};
+          ACT_DEC: pointer_word[p] = {4'b0110, ss, 10'(base) ^ D_BITS};
           ACT_NEW: pointer_word[p] = {4'b1001, ss, 10'(act_value[p])};
-          default: pointer_word[p] = {4'b0110, ss, 10'(ptr[p])};
+          default: pointer_word[p] = {4'b0110, ss, 10'(base)};
         endcase
         if (act[p] != ACT_NONE) begin
           last_action_frame[p] = path_frame[p];
-          log_event(p, act[p], act[p] == ACT_NEW ? act_value[p] : ptr[p]);
+          log_event(p, act[p], act[p] == ACT_NEW ? act_value[p] : base);
         end
         if (override_valid[p]) pointer_word[p] = override_word[p];
         return pointer_word[p][15:8];
@@ -516,8 +544,19 @@ package eisack_model;
       last_pointer_path[byte_slot] = p;
       last_pointer_byte[byte_slot] = 2;
       if (role == ROLE_BUILD) begin
+        if (cut_pending[p]) begin
+          ptr[p] = cut_pointer[p];
+          cut_pending[p] = 0;
+          stuff_pending[p] = 0;
+        end
         path_frame[p]++;
         return pointer_word[p][7:0];
+      end
+      // A receiver outside NORM has dropped the change with the state.
+      if (cut_applies(p) && (role == ROLE_CHECK || state[p] == STATE_NORM)) begin
+        ptr[p] = changed_pointer(p);
+        act[p] = ACT_NONE;
+        stuff_pending[p] = 0;
       end
       pointer_word[p][7:0] = v;
       if (role == ROLE_CHECK) check_pointer(p, pointer_word[p]);
@@ -1594,6 +1633,8 @@ package eisack_model;
         if (w == 0) begin
           if (f == 1) begin
             source.request[0] = ACT_INC;
+            source.request[1] = ACT_NEW;
+            source.request_value[1] = 609;
             source.request[4] = ACT_DEC;
             source.request[10] = ACT_INC;
           end
@@ -1603,6 +1644,15 @@ package eisack_model;
             source.request_value[5] = 700;
             source.request[11] = ACT_NEW;
             source.request_value[11] = 17;
+          end
+          // The AU-4 of group 1 starts in row 1 at 608, so its new pointer cuts the H3 of all three TU-3.
+          if (f == 9) begin
+            source.request[1] = ACT_NEW;
+            source.request_value[1] = 522;
+            source.request[7] = ACT_NEW;
+            source.request_value[7] = 311;
+            source.request[8] = ACT_INC;
+            source.request[9] = ACT_DEC;
           end
         end
         word = source.build_word();
@@ -1625,6 +1675,14 @@ package eisack_model;
       $display("BENCH FAIL model: receiver pointers %0d %0d %0d", receive.ptr[10], receive.accepted[5],
                receive.count_ndf[11]);
       errors++;
+    end
+    for (int p = 7; p < 10; p++) begin
+      int expected = p == 7 ? 311 : (p == 8 ? 1 : 764);
+      if (source.ptr[p] != expected || check.ptr[p] != expected || receive.ptr[p] != expected) begin
+        $display("BENCH FAIL model: TU-3 %0d at %0d, %0d and %0d after a cut change to %0d", p, source.ptr[p],
+                 check.ptr[p], receive.ptr[p], expected);
+        errors++;
+      end
     end
     return errors;
   endfunction
