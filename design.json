@@ -81,7 +81,9 @@
       "+test=capture",
       "+test=spi",
       "+test=resets",
-      "+test=bist_traffic"
+      "+test=bist_traffic",
+      "+test=tributaries",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

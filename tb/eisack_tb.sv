@@ -1643,6 +1643,7 @@ module eisack_tb;
   longint jitter_read_issue[MAX_CHANNELS][4];
   bit [31:0] jitter_read[MAX_CHANNELS][4];
   bit [31:0] jitter_model_value[4];
+  string jitter_subject[MAX_CHANNELS];    // what a channel measures, for its failure line
 
   task automatic channel_gains(int i, int gains);
     channel_write(i, CH_GAINS, gains);
@@ -1710,8 +1711,8 @@ module eisack_tb;
       end
       if (!found) begin
         void'(peaks_match(i, 12, 1));
-        fail($sformatf("channel %0d peaks %08x %08x %08x %08x, the model gives %08x %08x %08x %08x near", i,
-                       jitter_read[i][0], jitter_read[i][1], jitter_read[i][2], jitter_read[i][3],
+        fail($sformatf("channel %0d%s peaks %08x %08x %08x %08x, the model gives %08x %08x %08x %08x near", i,
+                       jitter_subject[i], jitter_read[i][0], jitter_read[i][1], jitter_read[i][2], jitter_read[i][3],
                        jitter_model_value[0], jitter_model_value[1], jitter_model_value[2], jitter_model_value[3]));
       end
     end
@@ -2302,6 +2303,382 @@ module eisack_tb;
   endtask
 
 
+  // TRIBUTARY POINTER CHANGES
+  // The loop with the AU-4 of group 0 at 609, so that its VC-4 starts in row 1 and the H1 and H2 of its TU-3
+  // go out before the AU-4's H3 and their H3 after it. One frame then carries a new AU-4 pointer together with
+  // a new pointer, an increment and a decrement of its three TU-3, and the transmit check follows their payload
+  // at the pointers that their words announce. Groups 1 and 2 carry TU-3 at pointers where a decrement puts the
+  // opportunity byte, an information byte or a control byte into H3, each measured by a channel against the
+  // model. A channel on group 3 takes a one-shot record and then runs on continuously.
+  int cut_pointer_value = 311;
+  int demap_path[5] = '{7, 8, 9, 10, 11};
+  int demap_pointer[5] = '{515, 108, 82, 253, 515};
+  int demap_action[5] = '{ACT_DEC, ACT_DEC, ACT_DEC, ACT_DEC, ACT_INC};
+
+  function automatic string change_name(int a);
+    if (a == ACT_INC) return "increment";
+    if (a == ACT_DEC) return "decrement";
+    return "new pointer";
+  endfunction
+
+  function automatic string tributary_name(bit e3);
+    if (e3) return "E3";
+    return "DS3";
+  endfunction
+
+  task automatic run_tributaries();
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [11:0] e3 = 12'h030;
+    bit [3:0] cut_seen = 0;
+    int lanes;
+    int capture_channel;
+    int capture_tributary = 9;
+    int line_errors_before;
+    int prbs_before[3];
+    longint frame0;
+    longint cut_frame;
+    longint irq_clear;
+
+    watchdog_cycles = 130_000;
+    source_mode = SOURCE_LOOP;
+    bit_offset = 11;
+    predict_on = 1;
+    spi.stretch = 1;
+    record_counts = 1;
+    chip_reset(16);
+    read_chip_id();
+    capture_channel = num_channels - 1;
+    lanes = num_channels - 1 < 5 ? num_channels - 1 : 5;
+
+    // FRAMES 0 AND 1
+    // The AU-4 of groups 1 to 3 move to 0 in row 3 of frame 0. The receiver holds 0 from reset, so it
+    // acquires them and their TU-3 in frame 1, its first frame in frame, where the AU-4 of group 0 moves to
+    // 609. The increment and the decrement of group 0 wait behind a new pointer of the same value, sent in
+    // frame 1, until the frame of the cut.
+    for (int p = 1; p < 4; p++) write_pointer(p, 0);
+    if (tx_frame_starts.size() == 0 || cycle > tx_frame_starts[0] + 4000)
+      fail("the AU-4 pointers were written after row 3 of the first frame");
+    frame0 = tx_frame_starts.size() > 0 ? tx_frame_starts[0] : cycle;
+    cut_frame = frame0 + 5 * FRAME_CYCLES;
+    set_structure(4'h0, e3);
+    set_tx_model_structure(4'h0, e3);
+    set_rx_model_structure(4'h0, e3);
+    write_pointer(5, 0);
+    write_pointer(6, 0);
+    write_offset(5, -73644);
+    write_offset(6, 73644);
+    wait_until(frame0 + 5400);
+    write_pointer(0, 609);
+
+    // The structure has changed at the frame start, and the TU-3 pointers of groups 1 and 2 go out in row 3.
+    wait_until(frame0 + FRAME_CYCLES + 300);
+    for (int k = 0; k < 5; k++) write_pointer(demap_path[k], demap_pointer[k]);
+    for (int k = 0; k < 5; k++) write_offset(demap_path[k], demap_action[k] == ACT_DEC ? 73644 : -73644);
+    wait_in_frame(FRAME_CYCLES, "loop");
+
+    // ONE-SHOT RECORD, THEN CONTINUOUS
+    wait_until(frame0 + 2 * FRAME_CYCLES + 500);
+    reg_write(IRQ_ENABLE, 32'h1 << (8 + capture_channel));
+    channel_write(capture_channel, CH_CONTROL, channel_control(1, capture_tributary, 3, 1, 0));
+    channel_write(capture_channel, CH_CONTROL, channel_control(1, capture_tributary, 3, 1, 1));
+    channel_write(capture_channel, CH_TRIGGER, 32'h17);
+    do channel_read(capture_channel, CH_STATUS, status);
+    while (!status[3] && cycle < frame0 + 4 * FRAME_CYCLES);
+    if (!status[3]) fail($sformatf("channel %0d one-shot record not done, CH_STATUS %08x", capture_channel, status));
+    reg_check(IRQ_STATUS, 32'h1 << (8 + capture_channel), 32'h1 << (8 + capture_channel), "IRQ_STATUS capture done");
+    reg_write(IRQ_STATUS, 32'h1 << (8 + capture_channel));
+    channel_write(capture_channel, CH_CONTROL, channel_control(1, capture_tributary, 3, 0, 0));
+    irq_clear = spi.issue_cycle;
+    reg_check(IRQ_STATUS, 0, 32'h1 << (8 + capture_channel), "IRQ_STATUS capture done after its clear");
+
+    // CHANNELS ON THE DEMAPPED TU-3
+    // They start a frame after the new pointers, once every container has started again.
+    wait_until(frame0 + 3 * FRAME_CYCLES + 6000);
+    for (int i = 0; i < lanes; i++) begin
+      int t = demap_path[i] - 4;
+      jitter_tributary[i] = t;
+      jitter_e3[i] = e3[t];
+      jitter_subject[i] = $sformatf(" on the %s in TU-3 %0d, %s from pointer %0d", tributary_name(e3[t]),
+                                    demap_path[i], change_name(demap_action[i]), demap_pointer[i]);
+      channel_gains(i, 32'h1F0B);
+      channel_write(i, CH_CONTROL, channel_control(1, t, 0, 0, 0));
+      jitter_enable[i] = spi.issue_cycle;
+    end
+
+    // FRAME 4
+    // The offset requests wait from frame 2 or 3. The second request of each would come in frame 6.
+    wait_until(frame0 + 4 * FRAME_CYCLES + 200);
+    event_paths = 16'h0FF1;
+    events_baseline();
+    for (int p = 5; p < 12; p++) write_offset(p, 0);
+    wait_until(frame0 + 4 * FRAME_CYCLES + 5400);
+    write_pointer(4, cut_pointer_value);
+    write_pointer(0, 522);
+    wait_until(frame0 + 4 * FRAME_CYCLES + 11000);
+    for (int i = 0; i < lanes; i++) begin
+      channel_write(i, CH_PEAK_CLEAR, 0);
+      jitter_clear[i] = spi.issue_cycle;
+    end
+    line_errors_before = tx_check.errors;
+    for (int t = 0; t < 3; t++) prbs_before[t] = tx_check.prbs_check[t].errors;
+    if (cycle > cut_frame - 200) fail("the writes before the cut ran into its frame");
+
+    // FRAME 5: THE CUT AND THE DECREMENTS
+    wait_until(cut_frame + FRAME_CYCLES);
+    for (int i = 0; i < lanes; i++) read_peaks(i);
+    foreach (tx_check.events[k]) begin
+      path_event e = tx_check.events[k];
+      if (e.stamp < cut_frame || e.stamp >= cut_frame + FRAME_CYCLES) continue;
+      if (e.path == 0 && e.kind == ACT_NEW && e.value == 522) cut_seen[0] = 1;
+      if (e.path == 4 && e.kind == ACT_NEW && e.value == cut_pointer_value) cut_seen[1] = 1;
+      if (e.path == 5 && e.kind == ACT_INC) cut_seen[2] = 1;
+      if (e.path == 6 && e.kind == ACT_DEC) cut_seen[3] = 1;
+    end
+    if (cut_seen != 4'hF)
+      fail($sformatf("the frame of the cut did not carry the AU-4 pointer and all three TU-3 changes (%04b)",
+                     cut_seen));
+
+    // PAYLOAD AFTER THE CUT
+    // The TU-3 payload follows the new pointers from their H2 in row 1 of the next frame. Its first two rows
+    // are checked.
+    wait_until(cut_frame + FRAME_CYCLES + 3300);
+    for (int t = 0; t < 3; t++) begin
+      int p = 4 + t;
+      int errors_after = tx_check.prbs_check[t].errors - prbs_before[t];
+      if (errors_after != 0 || tx_check.ptr[p] != (t == 0 ? cut_pointer_value : (t == 1 ? 1 : 764)))
+        fail({$sformatf("TU-3 %0d payload is not where pointer %0d puts it after a new AU-4 pointer ", p,
+                        tx_check.ptr[p]),
+              $sformatf("cut the H3 of its %s (%0d PRBS errors since the cut)",
+                        change_name(t == 0 ? ACT_NEW : (t == 1 ? ACT_INC : ACT_DEC)), errors_after)});
+    end
+    if (tx_check.errors != line_errors_before)
+      fail($sformatf("%0d transmit line errors from the cut on", tx_check.errors - line_errors_before));
+    for (int p = 4; p < 7; p++) begin
+      reg_read(TX_POINTER + 16'(p), data);
+      if (data[9:0] != tx_check.ptr[p])
+        fail($sformatf("TX_POINTER[%0d] reads %0d, the line carries %0d", p, data[9:0], tx_check.ptr[p]));
+    end
+
+    // RESULTS
+    for (int p = 0; p < 12; p++) check_path(p, 0);
+    check_events_since_baseline();
+    check_dropped();
+    compare_peaks(lanes, 0);
+    reg_read(IRQ_STATUS, data);
+    if (data[8 + capture_channel] || irq_rise_cycle > irq_clear)
+      fail({$sformatf("capture done of channel %0d raised again in continuous mode after a one-shot record, ",
+                      capture_channel),
+            $sformatf("IRQ_STATUS %08x, irq rose %0d cycles after the mode change", data, irq_rise_cycle - irq_clear)});
+    note($sformatf("continuous mode for %0d samples", (cycle - irq_clear) / 24));
+    note($sformatf("decisions compared %0d, actions %0d, uncertain %0d, on the other NDF reading %0d", predictions,
+                   predicted_actions, predictions_uncertain, predictor.other_reading_used));
+  endtask
+
+  // UNLISTED ADDRESSES AND LOF TIME
+  // Writes to unlisted addresses within the range that each block could decode leave every listed register
+  // as it was and start nothing. LOF is set and cleared at once when its time is lowered below the time that
+  // OOF, or alignment, has already lasted.
+  localparam bit [31:0] PROBE_DATA = 32'h5A5A_A2AD;
+
+  // Reads the watched registers, writes the probes, and reads the registers again.
+  task automatic probe_block(string block, bit [15:0] probes[$], bit [31:0] data, bit [15:0] watched[$]);
+    bit [31:0] earlier[$];
+    bit [31:0] value;
+    foreach (watched[k]) begin
+      reg_read(watched[k], value);
+      earlier.push_back(value);
+    end
+    foreach (probes[k]) reg_write(probes[k], data);
+    foreach (watched[k]) begin
+      reg_read(watched[k], value);
+      if (value != earlier[k])
+        fail($sformatf("%04x reads %08x after writes of %08x to unlisted %s addresses, %08x before", watched[k],
+                       value, data, block, earlier[k]));
+    end
+  endtask
+
+  function automatic void add_range(ref bit [15:0] list[$], input int first, input int last);
+    for (int a = first; a <= last; a++) list.push_back(16'(a));
+  endfunction
+
+  task automatic probe_host_and_units();
+    bit [15:0] probes[$];
+    bit [15:0] watched[$];
+    bit [31:0] data;
+    bit [31:0] value;
+    string reached = "";
+
+    // GLOBAL
+    add_range(probes, 'h0005, 'h000F);
+    probes.push_back('h0011);
+    probes.push_back('h0021);
+    probes.push_back('h0041);
+    probes.push_back('h0081);
+    watched = '{SCRATCH, SOFT_RESET, IRQ_STATUS, IRQ_ENABLE};
+    probe_block("global", probes, PROBE_DATA, watched);
+
+    // RECEIVE
+    probes.delete();
+    add_range(probes, 'h0105, 'h010F);
+    add_range(probes, 'h0131, 'h013F);
+    probes.push_back('h0140);
+    probes.push_back('h0170);
+    probes.push_back('h0180);
+    watched = '{RX_CONTROL, RX_STRUCTURE, RX_STATUS, RX_STICKY, PATH_ALARM};
+    probe_block("receive", probes, PROBE_DATA, watched);
+
+    // TRANSMIT
+    // Bit 0 is low here so that a write reaching TX_CONTROL shows.
+    probes.delete();
+    add_range(probes, 'h0203, 'h020F);
+    probes.push_back('h0250);
+    probes.push_back('h0260);
+    probes.push_back('h0270);
+    probes.push_back('h0280);
+    probes.push_back('h0300);
+    watched = '{TX_CONTROL, TX_STRUCTURE, TX_DROPPED, TX_OFFSET, TX_POINTER + 16'd2, TX_EVENTS + 16'd2};
+    probe_block("transmit", probes, PROBE_DATA & ~32'h1, watched);
+
+    probes.delete();
+    add_range(probes, 'h0244, 'h024F);
+    probes.push_back('h02C0);
+    probes.push_back('h0340);
+    watched = '{SEQ_HIGH, SEQ_LOW, SEQ_LOW_MASK, SEQ_STATUS};
+    probe_block("sequencer", probes, PROBE_DATA, watched);
+
+    // MEMORY BIST
+    // Each write carries a mask of its own, and BIST_CONTROL is read after each one. The start bit follows in
+    // a second pass, since a busy BIST would ignore the writes after the first one that started it.
+    probes.delete();
+    add_range(probes, 'h0804, 'h080F);
+    probes.push_back('h0810);
+    probes.push_back('h0820);
+    probes.push_back('h0840);
+    probes.push_back('h0880);
+    probes.push_back('h0900);
+    probes.push_back('h0A00);
+    probes.push_back('h0C00);
+    reg_write(BIST_CONTROL, 32'h0000_A500);
+    value = 32'h0000_A500;
+    foreach (probes[k]) begin
+      reg_write(probes[k], {16'h5A5A, 8'(16 + k), 8'h00});
+      reg_read(BIST_CONTROL, data);
+      if (data != value) reached = {reached, $sformatf(" %04x (%08x)", probes[k], data)};
+      value = data;
+    end
+    if (reached != "") fail($sformatf("BIST_CONTROL, written 0000a500, changed on writes to%s", reached));
+    foreach (probes[k]) reg_write(probes[k], 32'h5A5A_5A01);
+    reg_read(BIST_STATUS, data);
+    if (data != 0) fail($sformatf("a BIST run started on writes to unlisted addresses, BIST_STATUS %08x", data));
+    reg_check(PATTERN_LOW + 16'd200, 32'h5A5A_0002, '1, "pattern memory after writes to unlisted addresses");
+  endtask
+
+  // Every register of every channel holds a value of its own. Channel 0 then takes a write to every unlisted
+  // offset of its 64, the others to those that differ from a register in one bit.
+  function automatic bit [31:0] probe_channel_value(int i, int offset);
+    case (offset)
+      CH_CONTROL: return channel_control(0, 11 - i, 2, 1, 0);
+      CH_GAINS: return loop_gains(i);
+      CH_DECIMATION: return 300 + i;
+      CH_PRETRIGGER: return 400 + i;
+      CH_TRIGGER: return 8 + i;
+      default: return 2000 + i;
+    endcase
+  endfunction
+
+  task automatic probe_channels();
+    bit [31:0] data;
+    for (int i = 0; i < num_channels; i++)
+      for (int offset = 0; offset < 6; offset++) channel_write(i, offset, probe_channel_value(i, offset));
+    for (int i = 0; i < num_channels; i++) begin
+      for (int offset = 'h0A; offset < 'h40; offset++) begin
+        if (offset >= 'h10 && offset <= 'h15) continue;
+        if (i > 0 && offset > 'h0F && (offset < 'h20 || offset > 'h25)) continue;
+        channel_write(i, offset, PROBE_DATA);
+      end
+    end
+    channel_write(num_channels, CH_GAINS, PROBE_DATA);
+    channel_write(8, CH_CONTROL, PROBE_DATA);
+    channel_write(15, CH_SETTLE, PROBE_DATA);
+    for (int i = 0; i < num_channels; i++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        channel_read(i, offset, data);
+        if (data != probe_channel_value(i, offset))
+          fail($sformatf("channel %0d register %02x reads %08x after writes of %08x to unlisted addresses, not %08x",
+                         i, offset, data, PROBE_DATA, probe_channel_value(i, offset)));
+      end
+      channel_read(i, CH_STATUS, data);
+      if (data[24:2] != 0)
+        fail($sformatf("channel %0d CH_STATUS %08x after writes to unlisted channel addresses", i, data));
+    end
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    longint start;
+    longint in_frame_cycle;
+
+    watchdog_cycles = 90_000;
+    bit_offset = 6;
+    spi.stretch = 1;
+    predict_on = 1;
+    start_own_line(4'h0, 12'h000);
+    own_line_armed = 0;
+    rx_clock_run = 0;
+    chip_reset(16);
+    start = cycle;
+    read_chip_id();
+
+    // UNLISTED ADDRESSES
+    // rx_clk stands, so LOS sets its bits in IRQ_STATUS and RX_STICKY, and a second pointer write sets those of
+    // a dropped request. A write that reached a clear bit would clear them.
+    reg_write(SCRATCH, 32'h0C0D_E001);
+    write_pointer(2, 100);
+    write_pointer(2, 200);
+    reg_write(PATTERN_LOW + 16'd200, 32'h5A5A_0002);
+    probe_host_and_units();
+
+    // LOF SET
+    // OOF has lasted over one frame time when the LOF time is lowered to one frame.
+    wait_until(start + FRAME_CYCLES + FRAME_CYCLES / 5);
+    reg_check(RX_STATUS, 32'h3, 32'h7, "RX_STATUS before the LOF time is lowered");
+    reg_write(RX_CONTROL, 32'h0101);
+    reg_read(RX_STATUS, data);
+    if (!data[2])
+      fail($sformatf("LOF not set at once when its time was lowered to 1 frame after %0d cycles of OOF, RX_STATUS %08x",
+                     spi.issue_cycle - start, data));
+    reg_check(RX_STICKY, 32'h4, 32'h4, "RX_STICKY LOF seen after the LOF time was lowered");
+    reg_check(IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS loss of frame after the LOF time was lowered");
+
+    // LOF CLEARED
+    // With an LOF time of 2 the LOF is set by the end of the second frame time in any case. The line comes
+    // back after it at offset 6, and the receiver is in frame for over one frame time, though short of three,
+    // when the LOF time is lowered to one frame again.
+    reg_write(RX_CONTROL, 32'h0201);
+    wait_until(start + FRAME_CYCLES + FRAME_CYCLES / 4);
+    rx_clock_run = 1;
+    wait_cycles(600);
+    own_line_run = 1;
+    wait_in_frame(2 * FRAME_CYCLES, "own line");
+    in_frame_cycle = spi.issue_cycle;
+    reg_check(RX_STATUS, 32'h4, 32'h7, "RX_STATUS when the line is found again");
+    reg_write(RX_CONTROL, 32'h0301);
+    probe_channels();
+    channel_write(0, CH_CONTROL, channel_control(1, 0, 0, 0, 0));
+    wait_until(in_frame_cycle + FRAME_CYCLES + FRAME_CYCLES / 10);
+    reg_check(RX_STATUS, 32'h4, 32'h7, "RX_STATUS before its LOF time in frame");
+    if (cycle > in_frame_cycle + 2 * FRAME_CYCLES) fail("the channel probes ran past two frames in frame");
+    reg_write(RX_CONTROL, 32'h0101);
+    reg_read(RX_STATUS, data);
+    if (data[2])
+      fail($sformatf("LOF still set when its time was lowered to 1 frame after %0d cycles in frame, RX_STATUS %08x",
+                     spi.issue_cycle - in_frame_cycle, data));
+    channel_read(0, CH_STATUS, data);
+    if (data[0]) fail($sformatf("channel 0 still held after LOF should have cleared, CH_STATUS %08x", data));
+    check_dropped();
+  endtask
+
   // DISPATCH
   initial begin
     int model_errors;
@@ -2322,6 +2699,8 @@ module eisack_tb;
       "spi": run_spi();
       "resets": run_resets();
       "bist_traffic": run_bist_traffic();
+      "tributaries": run_tributaries();
+      "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
