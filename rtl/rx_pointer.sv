@@ -110,7 +110,7 @@ module rx_pointer
   logic [6:0]       previous_remainder [NUM_TRIBUTARIES];
   logic [NUM_PATHS-1:0]       pending;
   logic [NUM_TRIBUTARIES-1:0] held;        // TU-3 kept in AIS by its AU-4
-  logic [NUM_TRIBUTARIES-1:0] window;      // new pointer taken, previous one still applies until H3
+  logic [NUM_TRIBUTARIES-1:0] window;      // new pointer taken, previous one still applies before H3
   logic [3:0]       structure_seen;
   logic [3:0]       high_order_locked;  // AU-4 pointer received as a normal pointer since it entered NORM
   logic [NUM_PATHS-1:0]       alarm_register;
@@ -343,7 +343,7 @@ module rx_pointer
         lane_offset[lane] = low_remainder;
       end else begin
         lane_position[lane] = vc4_triple >= 7'd2 ? vc4_triple - 7'd2 : 7'd84;
-        lane_offset[lane] = low_window ? low_previous : low_remainder;
+        lane_offset[lane] = low_window && !(tu_overhead && vc4_row == 4'd2) ? low_previous : low_remainder;
       end
     end
   end
