@@ -268,7 +268,8 @@ module rx_align
   end
 
   // LOSS OF FRAME
-  // The timer counts clock cycles, so it runs on while no words arrive.
+  // The timer counts clock cycles, so it runs on while no words arrive. A limit written below the count of
+  // whole frame times acts at once, since the condition has already lasted that long.
   assign lof_limit = control_lof_frames == '0 ? 8'd1 : control_lof_frames;
   assign lof_condition = lof ? !oof : oof;
 
@@ -282,6 +283,10 @@ module rx_align
       lof_cycles <= '0;
       lof_frames <= '0;
     end else if (!lof_condition) begin
+      lof_cycles <= '0;
+      lof_frames <= '0;
+    end else if (lof_frames >= lof_limit) begin
+      lof <= !lof;
       lof_cycles <= '0;
       lof_frames <= '0;
     end else if (lof_cycles == 14'(FRAME_CYCLES - 1)) begin
