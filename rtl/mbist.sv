@@ -22,9 +22,9 @@ module mbist
   output logic                       bist_done_event
 );
 
-  localparam logic [1:0] ADDRESS_CONTROL = 2'd0;
-  localparam logic [1:0] ADDRESS_STATUS = 2'd1;
-  localparam logic [1:0] ADDRESS_CYCLES = 2'd2;
+  localparam logic [3:0] ADDRESS_CONTROL = 4'h0;
+  localparam logic [3:0] ADDRESS_STATUS = 4'h1;
+  localparam logic [3:0] ADDRESS_CYCLES = 4'h2;
   localparam int SHORT_MEMORIES = 2;  // memories 0 and 1 have 256 words
   localparam int ELEMENT_LAST = 5;
   localparam int ENTER_LAST = 3;
@@ -71,7 +71,7 @@ module mbist
   reg_data_t               read_value;
 
   // CONTROL REGISTER
-  assign control_write = reg_request && reg_write && reg_address[1:0] == ADDRESS_CONTROL;
+  assign control_write = reg_request && reg_write && reg_address[3:0] == ADDRESS_CONTROL;
   assign start = control_write && reg_write_data[0] && phase == PHASE_IDLE;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -252,7 +252,7 @@ module mbist
   // REGISTER READ
   always_comb begin
     read_value = '0;
-    case (reg_address[1:0])
+    case (reg_address[3:0])
       ADDRESS_CONTROL: begin
         read_value[8+:NUM_MEMORIES] = mask;
       end
@@ -277,7 +277,7 @@ module mbist
       reg_read_data <= '0;
     end else begin
       reg_ack <= reg_request;
-      reg_read_data <= reg_request && !reg_write && reg_address[3:2] == 2'd0 ? read_value : '0;
+      reg_read_data <= reg_request && !reg_write ? read_value : '0;
     end
   end
 
