@@ -59,6 +59,7 @@ module channel_capture (
   logic       take;
   logic [9:0] count_base;
   logic [9:0] count_after;
+  logic       after_take;
   logic       finish;
 
   assign trigger_now = trigger_event || software_trigger || trigger_waiting;
@@ -66,7 +67,8 @@ module channel_capture (
                     && record_count >= {1'b0, pretrigger};
   assign count_base  = take ? {1'b0, pretrigger} : record_count;
   assign count_after = count_base + {9'd0, write};
-  assign finish      = (triggered || take) && write && count_after == 10'd512;
+  assign after_take  = (triggered && recording) || take;
+  assign finish      = after_take && write && count_after == 10'd512;
   assign done_event  = finish && !arm;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -131,7 +133,7 @@ module channel_capture (
         if (take) begin
           triggered <= 1'b1;
         end
-        if (triggered || take) begin
+        if (after_take) begin
           record_count <= count_after;
         end else if (!record_count[9]) begin
           record_count <= count_after;
