@@ -1687,7 +1687,9 @@ module eisack_tb;
       if (trace.high_value[n] > running[2]) running[2] = trace.high_value[n];
       if (trace.high_value[n] < running[3]) running[3] = trace.high_value[n];
       for (int k = 0; k < 4; k++) begin
-        if (w >= read_word[k] - 8 && w <= read_word[k] + 48 && running[k] == jitter_read[i][k]) hit[k] = 1;
+        // A sample reaches the peak registers through the filter pipeline, so a read can still return the peak
+        // before the last sample, two samples (16 words) back, while a pointer step moves the peaks.
+        if (w >= read_word[k] - 16 && w <= read_word[k] + 48 && running[k] == jitter_read[i][k]) hit[k] = 1;
         if (report_values && w <= read_word[k] + 8) jitter_model_value[k] = running[k];
       end
     end
