@@ -136,20 +136,22 @@ pattern_replay: $(REPLAY_NETLIST) $(REPLAY_PATTERNS) $(REPLAY_BENCH)
 	grep -q "PATTERN REPLAY PASS" $(REPLAY_DIR)/pattern_replay.log
 
 # One stuck-at fault planted in a copy of the netlist must fail the pattern that the fault list of the pattern
-# generation names as its first detection. The default is input A1 stuck at 1 of a gate 75 levels deep in the
-# logic of a channel's NCO, which only one flop observes. A dollar sign in an instance name is doubled, here and
-# on the command line.
-FAULT_INSTANCE ?= _082890_
-FAULT_PIN ?= A1
-FAULT_VALUE ?= 1
+# generation names as its first detection. The default is the detected fault whose first detection comes
+# last, the hardest that the patterns reach, so the case follows each new netlist. FAULT_INSTANCE, FAULT_PIN
+# and FAULT_VALUE name another one; a dollar sign in an instance name is then doubled on the command line.
+FAULT_INSTANCE ?=
+FAULT_PIN ?=
+FAULT_VALUE ?=
 
 pattern_replay_fails: $(REPLAY_NETLIST) $(REPLAY_PATTERNS) $(REPLAY_FAULTS) $(REPLAY_BENCH) scripts/plant_fault.py
 	@mkdir -p $(REPLAY_DIR)
-	pattern=$$(awk -v instance='$(FAULT_INSTANCE)' '$$1 == instance && $$2 == "$(FAULT_PIN)" && $$3 == "$(FAULT_VALUE)" \
-	  && $$4 == "detected" {print $$6}' $(REPLAY_FAULTS)); \
+	read -r instance pin value pattern < <(awk -v instance='$(FAULT_INSTANCE)' -v pin='$(FAULT_PIN)' \
+	  -v value='$(FAULT_VALUE)' 'BEGIN {best = -1} $$4 == "detected" && $$6 ~ /^[0-9]+$$/ \
+	  && (instance == "" || ($$1 == instance && $$2 == pin && $$3 == value)) && $$6 + 0 > best \
+	  {best = $$6 + 0; found = $$1 " " $$2 " " $$3 " " $$6} END {print found}' $(REPLAY_FAULTS)); \
 	test -n "$$pattern" || { echo "FAIL the fault list has no detected fault $(FAULT_INSTANCE)/$(FAULT_PIN)/$(FAULT_VALUE)"; exit 1; }; \
-	python3 scripts/plant_fault.py $(REPLAY_NETLIST) $(REPLAY_DIR)/fault.v --instance '$(FAULT_INSTANCE)' \
-	  --pin $(FAULT_PIN) --value $(FAULT_VALUE) 2>&1 | tee $(REPLAY_DIR)/pattern_replay_fails.log; \
+	python3 scripts/plant_fault.py $(REPLAY_NETLIST) $(REPLAY_DIR)/fault.v --instance "$$instance" \
+	  --pin "$$pin" --value "$$value" 2>&1 | tee $(REPLAY_DIR)/pattern_replay_fails.log; \
 	echo "first detected by pattern $$pattern" | tee -a $(REPLAY_DIR)/pattern_replay_fails.log; \
 	! $(call simulate,pattern_replay_tb,$(REPLAY_DIR)/fault.v $(REPLAY_BENCH)) +patterns=$(REPLAY_PATTERNS) \
 	  +first=$$pattern +count=1 >> $(REPLAY_DIR)/pattern_replay_fails.log 2>&1; \
@@ -227,17 +229,24 @@ glitch: glitch_timing scripts/glitch.py tools/glitch_spice.py
 	cat $(foreach corner,$(GLITCH_CORNERS),$(GLITCH_DIR)/$(corner).txt) | tee $(LOG_DIR)/glitch.log; \
 	test $$status -eq 0
 
-# The failing case is a copy of the fast corner's parasitics of release 1.2 in which the coupling of one
-# scan_en net to its largest aggressor (58 ps slew) is fifteen times as large. That net alone must fail.
-GLITCH_CASE_NET := net5520
-GLITCH_CASE_AGGRESSOR := _043342_
+# The failing case is a copy of the fast corner's parasitics in which the coupling of one scan_en net to its
+# largest aggressor is fifteen times as large. The net is the scan_en net with the largest bound in the fast
+# corner's report, unless GLITCH_CASE_NET and GLITCH_CASE_AGGRESSOR name another pair. That net alone must fail.
+GLITCH_CASE_NET ?=
+GLITCH_CASE_AGGRESSOR ?=
 GLITCH_CASE_FACTOR := 15
 glitch_fails: scripts/spef_raise.py scripts/glitch.py tools/glitch_spice.py
 	@mkdir -p $(LOG_DIR)
-	python3 scripts/spef_raise.py $(GLITCH_DIR)/final_fast.spef --net $(GLITCH_CASE_NET) \
-	  --aggressor $(GLITCH_CASE_AGGRESSOR) --factor $(GLITCH_CASE_FACTOR) --out $(GLITCH_DIR)/raised_fast.spef
+	read -r net aggressor < <(python3 -c 'import json, sys; nets = [net for net in json.load(open(sys.argv[1]))["nets"] \
+	  if net["group"] == "pad scan_en" and net["aggressors"]]; worst = max(nets, key=lambda net: net["bound"]); \
+	  print(worst["net"], max(worst["aggressors"], key=lambda entry: entry[1])[0])' $(GLITCH_DIR)/fast.json); \
+	if [ -n "$(GLITCH_CASE_NET)" ]; then net='$(GLITCH_CASE_NET)'; aggressor='$(GLITCH_CASE_AGGRESSOR)'; fi; \
+	test -n "$$net" && test -n "$$aggressor"; \
+	echo "raised coupling: $$net to $$aggressor"; \
+	python3 scripts/spef_raise.py $(GLITCH_DIR)/final_fast.spef --net "$$net" \
+	  --aggressor "$$aggressor" --factor $(GLITCH_CASE_FACTOR) --out $(GLITCH_DIR)/raised_fast.spef; \
 	! $(GLITCH_RUN) --spef $(GLITCH_DIR)/raised_fast.spef --corner fast --liberty $(GLITCH_LIBERTY_fast) \
-	  --nets $(GLITCH_CASE_NET) --work $(GLITCH_DIR)/work_raised --report $(GLITCH_DIR)/raised.json \
+	  --nets "$$net" --work $(GLITCH_DIR)/work_raised --report $(GLITCH_DIR)/raised.json \
 	  > $(LOG_DIR)/glitch_fails.log 2>&1
 	cat $(LOG_DIR)/glitch_fails.log
 	grep -qx "GLITCH FAIL fast: 1 net(s) over 0.4 of the supply" $(LOG_DIR)/glitch_fails.log

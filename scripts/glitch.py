@@ -427,7 +427,7 @@ def bound(hold_ohms, victim, switching):
 
 
 # SIMULATION
-def deck_lines(drivers, victim, corner, level, choice, switching, receiver_caps, tag):
+def deck_lines(drivers, victim, corner, level, choice, switching, receiver_caps, tag, settle_ns):
     supply = CORNERS[corner][0]
     nodes = {}
 
@@ -442,7 +442,7 @@ def deck_lines(drivers, victim, corner, level, choice, switching, receiver_caps,
     for index, (a, farads) in enumerate(victim.net.ground):
         lines.append(f"c{tag}_{index} {node(a)} 0 {farads}")
     longest = max((ramp for _, ramp in switching.values()), default=0.1e-9)
-    end = SETTLE_NS * 1e-9 + longest
+    end = settle_ns * 1e-9 + longest
     sources = {}
     for aggressor, (_, ramp) in switching.items():
         source = f"ag{tag}_{len(sources)}"
@@ -592,9 +592,12 @@ def main():
                     for pin, cell in victim.receivers]
             if any(math.isnan(cap) for cap in caps):
                 raise Failure(f"{victim.net.name}: a receiving pin has no capacitance in the libraries")
-            lines, probes, end = deck_lines(drivers, victim, corner, case["level"], case["choice"],
-                                            case["switching"], caps, tag)
             tau = (case["hold_ohms"] + victim.wire_ohms) * (victim.ground + victim.coupled + sum(caps))
+            # A flop or clock gate takes its level from an edge at 1.05 ns, and a heavy net behind a weak cell
+            # needs five time constants after it to come within 1% of its level.
+            settle_ns = max(SETTLE_NS, 1.05 + 5 * tau * 1e9)
+            lines, probes, end = deck_lines(drivers, victim, corner, case["level"], case["choice"],
+                                            case["switching"], caps, tag, settle_ns)
             stop = end * 1e9 + max(2.0, 6 * tau * 1e9)
             start = end * 1e9 - max((ramp for _, ramp in case["switching"].values()), default=0.1e-9) * 1e9
             batch_lines += lines

@@ -108,12 +108,16 @@ def read_budgets(path):
                 fail(f"{path} line {number}: maximum delay not understood: {line.strip()[:100]}")
             budgets[match[2]] = {"direction": "max", "clock": "none", "max": float(match[3]), "min": None}
             continue
-        match = re.fullmatch(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay "
-                             r"\[get_ports \{(\S+)\}\]", " ".join(words))
+        match = re.fullmatch(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]( -clock_fall)? "
+                             r"-(min|max) -add_delay \[get_ports \{(\S+)\}\]", " ".join(words))
         if not match:
             fail(f"{path} line {number}: port delay not understood: {line.strip()[:100]}")
-        direction, value, clock, limit, port = match.groups()
+        direction, value, clock, fall, limit, port = match.groups()
+        if fall:
+            clock += " falling"
         entry = budgets.setdefault(port, {"direction": direction, "clock": clock, "max": None, "min": None})
+        if entry["clock"] != clock:
+            fail(f"{path} line {number}: {port} is timed from two edges or clocks")
         entry[limit] = float(value)
     if not budgets:
         fail(f"{path} gives no port budget")
