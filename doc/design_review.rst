@@ -229,9 +229,10 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - Clusters are placed by the reach rules first, and a script checks both distances before routing and on
        the final database.
      - ``make spare_check`` and its failing case
-     - the rules cannot be met with 34 clusters on this layout (a greedy cover takes 60); the ECO places each
-       cluster where it reaches the largest share still out of reach, leaving 142 of 2,951 registers beyond
-       150 um and 1,096 of 63,388 logic cells beyond 300 um, listed in ``signoff/pending``
+     - the rules cannot be met with 34 clusters (a greedy cover takes 60 on the layout of 1.5 and 64 on that
+       of 1.6); the ECO places each cluster where it reaches the largest share still out of reach, leaving 169
+       of 2,951 registers beyond 150 um and 736 of 64,282 logic cells beyond 300 um in release 1.6, listed in
+       ``signoff/pending``
    * - E3
      - The ``[frozen]`` ``layers`` key compares nothing below Metal1, so a "metal-only" ECO that resized a cell
        would pass under it.

@@ -1,11 +1,16 @@
 Release history
 ===============
 
-Eisack-PJA has had five releases. Releases 1.1, 1.2 and 1.4 each change the routed database of an earlier
-release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Every earlier layout
-can still be built and signed off with its own make target. Each release run is ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout, and each printed ``SIGNOFF PASS``. We name the releases by
-commit, since the repository keeps no tags.
+Eisack-PJA has had seven releases, 1.0 to 1.6. Releases 1.1, 1.2, 1.4 and 1.5 each change the routed database of an
+earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Release 1.6
+mends five functional faults in the RTL and lays the chip out again from synthesis, with every ECO of the
+chain run again on the new database. Each release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout. We name the releases by commit, since the repository keeps no tags.
+
+An earlier release is rebuilt and signed off at its own commit. The targets ``make signoff_eco3``,
+``signoff_eco2`` and ``signoff_eco1``, which sign off the layouts of releases 1.4, 1.3 and 1.1, and ``make
+signoff`` of release 1.5, run at commit ``2f97983``. From release 1.6 on, the chain of ECOs is built from the
+present RTL, so its intermediate layouts are no longer those of the earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +22,19 @@ commit, since the repository keeps no tags.
      - sign-off configuration
      - record
      - change
+   * - 1.6
+     - ``059512b``
+     - P
+     - ``signoff/eisack_eco4.toml``
+     - ``runs/2026-12-23_release_1_6.rst``
+     - five functional faults mended, SPI inputs from the falling edge, corner views at sign-off's RC, new
+       layout
+   * - 1.5
+     - ``c8ca1ce``
+     - N
+     - ``signoff/eisack_eco4.toml``
+     - ``runs/2026-12-22_spare_eco.rst``
+     - spare cell clusters in place of decaps
    * - 1.4
      - ``7abaea5``
      - M
@@ -50,6 +68,36 @@ commit, since the repository keeps no tags.
 
 The figures of the current release are in the targets table of the README. The run table is
 ``runs/README.rst``.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``059512b``. It mends five functional faults that directed tests found, each with a
+bench test that fails on the RTL of 1.5, times the SPI inputs from the falling edge of ``spi_sclk``, and hands
+off each corner's parasitics and timing model at sign-off's RC for that corner. Its release run P printed
+``SIGNOFF FAIL`` on the utilization goal alone (``runs/2026-12-23_release_1_6.rst``), so release 1.6 is not
+signed off. The README gives its figures and its weaknesses.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``c8ca1ce``, the layout of release 1.4 with 34 clusters of spare cells in place of
+decaps, for metal-only fixes after tapeout (specification, Spare cells). Its release run N printed ``SIGNOFF
+PASS`` for ``signoff/eisack_eco4.toml``, with every slack within 0.1 ps of run M's
+(``runs/2026-12-22_spare_eco.rst``). Release 1.5 is not signed off. The spare check fails on the reach rules
+of the spare clusters, which 34 clusters cannot meet on this layout and which stand in ``signoff/pending``.
+The routed floorplan rules also failed in run N, on the 68 spare flops, and passed on run N's database after
+commit ``64f3a92``, as did the BIST replay and the spare check's failing case, which the failure had kept from
+running.
+
+Weaknesses known from this release:
+
+- VDD static drop of 2.33 mV (runs M and N) against 2.215 mV in run L is the IR solver's model of the decaps'
+  comb-shaped pins, not the design.
+- The spare ECO's router routed 73 nets of the design again for the ties' pin access (``make
+  spare_routing``, run N).
+- The spare check's failing case cannot turn a pass into a fail, since the final layout already fails the
+  reach rules.
 
 Release 1.4
 -----------
@@ -236,8 +284,8 @@ Other weaknesses that every release carries:
   index_checks`` (CI), not in sign-off's bench, which takes no binds (``tb/README.rst``).
 - The repository keeps no tags, so the releases are named by commit.
 
-Repository at release 1.4
--------------------------
+Repository
+----------
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +309,8 @@ Repository at release 1.4
      - the noise ECO on the chip's routed database of release 1.0, its query of the nets at risk, and the
        board drivers that its noise check and the glitch analysis read; the capture ECO on the noise ECO's
        database, and its report of the capture paths by class; the net timing that the glitch analysis reads;
-       the decap ECO on the capture ECO's database, its check and its placement trial
+       the decap ECO on the capture ECO's database, its check and its placement trial; the spare ECO on the
+       decap ECO's database, its plan and its check
    * - ``atpg/``
      - the stuck-at pattern generator: netlist model, fault list and collapsing, fault simulator (C++) and SAT
        search
@@ -270,8 +319,9 @@ Repository at release 1.4
        which tool runs each step (``tools/README.rst``)
    * - ``signoff/``
      - the sign-off configurations of the chip (``eisack.toml``), of the noise ECO (``eisack_eco1.toml``),
-       of the capture ECO (``eisack_eco2.toml``) and of the decap ECO (``eisack_eco3.toml``), their common
-       settings, and the specification's limits. Open items would stand in ``pending``, which has none.
+       of the capture ECO (``eisack_eco2.toml``), of the decap ECO (``eisack_eco3.toml``) and of the spare ECO
+       (``eisack_eco4.toml``), their common settings, and the specification's limits. Open items stand in
+       ``pending``.
    * - ``scripts/``, ``tests/``
      - the project's own checks, the generators of the hand-off files, and their inputs
    * - ``runs/``

@@ -1312,15 +1312,15 @@ centre of a cluster is the centre of its cells' outline.
 
 The rules set for reach were every register of the 22 one-cycle loops (the accumulators and their decisions,
 and the NCO phase) and of the receive units within 150 um (Manhattan) of a cluster, and every logic cell within
-300 um. On the layout of 1.4 they cannot both be met with 34 clusters. The registers are spread further than
-the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to 0.47 mm), and
-a greedy cover of the free places takes 49 clusters for the registers and 60 in all. The count is held at 34
-by the utilization, which must still read 56%. The ECO therefore places each cluster where it reaches the
-largest share of the registers still out of reach plus the largest share of the logic cells still out of
-reach. ``make spare_check`` measures the result on the final database, and the miss stands in
-``signoff/pending``.
+300 um. On the layouts of 1.5 and 1.6 they cannot both be met with 34 clusters. The registers are spread
+further than the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to
+0.47 mm), and on the layout of 1.6 a greedy cover of the free places takes 51 clusters for the registers and
+64 in all, and leaves 29 registers beyond 150 um of every free place. The count is held at 34 by the
+utilization. The ECO therefore places each cluster where it reaches the largest share of the registers still
+out of reach plus the largest share of the logic cells still out of reach. ``make spare_check`` measures the
+result on the final database, and the miss stands in ``signoff/pending``.
 
-.. list-table:: Worst distance to the nearest cluster centre, by unit (release 1.5)
+.. list-table:: Worst distance to the nearest cluster centre, by unit (release 1.6, run P)
    :header-rows: 1
 
    * - unit
@@ -1329,30 +1329,30 @@ reach. ``make spare_check`` measures the result on the final database, and the m
      - any cell, um
    * - receive units
      - 2,240
-     - 244.7
-     - 149.3 (other than those registers)
+     - 239.7
+     - 146.9 (other than those registers)
    * - offset accumulators
      - 867
-     - 223.2
-     - 247.5
+     - 172.2
+     - 221.3
    * - channels 0 to 5, each
      - 957
-     - 169.7 to 243.8
-     - 271.7 to 447.3
+     - 169.6 to 319.1
+     - 290.4 to 435.9
    * - transmit units
-     - 2,022
+     - 2,058
      - \-
-     - 478.9
+     - 598.5
    * - host, BIST and resets
      - 465
      - \-
-     - 306.1
+     - 264.4
    * - gates and buffers without a unit name
-     - 52,052
+     - 52,910
      - \-
-     - 495.2
+     - 617.6
 
-In all, 142 of the 2,951 registers lie beyond 150 um (the furthest 244.7 um) and 1,096 of the 63,388 logic
+In all, 169 of the 2,951 registers lie beyond 150 um (the furthest 319.1 um) and 736 of the 64,282 logic
 cells beyond 300 um.
 
 Metal-only ECO

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
 ``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
-ECO's, which wrote the same figures, run M for the decap ECO's and run N for the spare ECO's). One row per run that decided something. Figures are from
+ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's and run P for the spare ECO's on the layout of release 1.6). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -334,3 +334,26 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.5%
      - ``2026-12-22_spare_eco.rst``
+   * - trial run O, working copy with the transmit mend alone
+     - ``4435a41``
+     - the chain to the spare ECO's routed database after the noise ECO and spare plan mends; sign-off's
+       slack and electrical groups passed
+     - +0.685
+     - 0.00
+     - +0.110
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23_release_1_6.rst``
+   * - sign-off run P, release 1.6, ``make signoff`` from a clean checkout
+     - ``059512b``
+     - whole sign-off run of the spare ECO on the new layout, ``SIGNOFF FAIL`` on the utilization goal alone;
+       own checks with the spare check, the pattern replay's failing case, the hand-off timing report and the
+       slow-corner glitch simulation failing (the last three mended after the run)
+     - +0.313
+     - 0.00
+     - +0.114
+     - \-
+     - 0
+     - 56.9%
+     - ``2026-12-23_release_1_6.rst``
