@@ -16,6 +16,11 @@ ROUTE_THREADS := 8
 # the extraction counts as opens unless told to go on.
 export EXTRACT_ARGS := -allow_connection_faults
 
+# Hold repair pads only the ends below the flow's hold margin. Left to itself, the router also pads ends that
+# meet the margin narrowly, for coupling and variation that the margin already allows for: on the routed
+# layout of release 1.6 that took 1,441 buffers (0.6% of the core) for 20 ends below the margin.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # PICTURES AND FLOORPLAN RULES
 # The router's databases are not readable by OpenROAD itself, so these read the DEF that each stage writes.
 VIEWER := openroad
