@@ -86,7 +86,7 @@ global_route_INPUT := $(RESULTS_DIR)/clock_tree.odb
 detail_route_INPUT := $(RESULTS_DIR)/global_route.odb
 eco_INPUT := $(RESULTS_DIR)/detail_route.odb
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/timing_check.tcl flow/supply_check.tcl \
+FLOW_COMMON := tools/tools.mk flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/timing_check.tcl flow/supply_check.tcl \
   flow/reset_report.tcl $(SDC_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
 # The stages are named in full, since make would not chain one pattern rule through several stages.

@@ -61,9 +61,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set masters_before [dict create]
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # The fill cells are taken out for the legalizer and put back afterwards wherever no new cell stands, so that
@@ -103,11 +103,14 @@ dict for {end buffer} $hold_buffers {
 }
 report_scene_slack "after the repair"
 
-# New and resized cells are legalized with every other cell locked, so that no existing cell moves.
+# New and resized cells are legalized with every other cell locked, so that no existing cell moves. The setup
+# repair can move a cell along a late path, and such a cell counts as changed, so that its nets are routed
+# again and no fill goes back under it.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -132,7 +132,7 @@ estimate_parasitics -placement
 report_scene_slack "after the tree"
 repair_timing -setup -setup_margin $setup_margin
 report_scene_slack "after setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 report_scene_slack "after hold repair"
 detailed_placement
 check_placement -verbose

@@ -15,26 +15,27 @@ report_scene_slack "routed, before the ECO"
 
 # REPAIR
 # Every mode at both corners, to the same margins as before routing. Cells that the repair leaves as they
-# were are locked while the new and resized ones are legalized, so that the routing changes stay local.
+# were are locked while the new, resized and moved ones are legalized, so that the routing changes stay local.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set masters_before [dict create]
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 report_scene_slack "after setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 report_scene_slack "after hold repair"
 
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -23,7 +23,7 @@ global_route -start_incremental
 report_scene_slack "on the global routes"
 repair_timing -setup -setup_margin $setup_margin
 report_scene_slack "after setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 report_scene_slack "after hold repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
