@@ -12,8 +12,6 @@ set units [$block getDbUnitsPerMicron]
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
-set cluster_count 34
-
 # MODES AND CORNERS
 utl::redirectStringBegin
 read_sdc -mode capture constraints/capture.sdc
@@ -28,7 +26,7 @@ foreach mode {func bist shift capture} {
   define_scene ${mode}_typ -mode $mode -liberty $::env(TYP_LIB_FILES)
 }
 read_spef $::env(START_DIR)/final.spef
-report_scene_slack "release 1.4"
+report_scene_slack "before the spares"
 
 # LOGIC CELLS
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
@@ -42,6 +40,34 @@ foreach inst [$block getInsts] {
 }
 
 source eco/spare_checks.tcl
+
+# CLUSTER COUNT
+# The spares may raise the routed utilization to 56.5%, where it still reads 56%. Logic cells and SRAMs count
+# over the core, as sign-off counts them, and decaps and fill do not. The reserve is for the antenna diodes
+# that routing the tie nets may add.
+set utilization_bound 56.5
+set area_reserve 400.0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL BLOCK}} {
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+set core_box [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / $units / $units}]
+set cluster_area 0.0
+foreach {master_name count} $spare_mix {
+  set master [$db findMaster $master_name]
+  set cluster_area [expr {$cluster_area + $count * double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set headroom [expr {$utilization_bound / 100.0 * $core_area - $used_area - $area_reserve}]
+set cluster_count [expr {int(floor($headroom / $cluster_area))}]
+puts [format "Spare ECO: %.3f%% used, %.0f um2 below %.1f%% after the reserve, %d clusters of %.1f um2" \
+  [expr {100.0 * $used_area / $core_area}] $headroom $utilization_bound $cluster_count $cluster_area]
+if {$cluster_count < 1} {
+  error "the utilization leaves no room for a spare cluster"
+}
 
 # LAYOUT FOR THE PLAN
 # Rows, the decaps and fill in them, the Metal1 of every signal net, and the centre of every logic cell.
