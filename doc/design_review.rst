@@ -229,10 +229,10 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - Clusters are placed by the reach rules first, and a script checks both distances before routing and on
        the final database.
      - ``make spare_check`` and its failing case
-     - the rules cannot be met with 34 clusters (a greedy cover takes 60 on the layout of 1.5 and 64 on that
-       of 1.6); the ECO places each cluster where it reaches the largest share still out of reach, leaving 169
-       of 2,951 registers beyond 150 um and 736 of 64,282 logic cells beyond 300 um in release 1.6, listed in
-       ``signoff/pending``
+     - the rules cannot be met with the count that the utilization allows (a greedy cover takes 60 on the
+       layout of 1.5 and 64 on that of 1.6); the ECO places each cluster where it reaches the largest share
+       still out of reach, leaving 1,141 of 2,951 registers beyond 150 um and 14,065 of 63,198 logic cells
+       beyond 300 um with the 14 clusters of release 1.6 (run Q), listed in ``signoff/pending``
    * - E3
      - The ``[frozen]`` ``layers`` key compares nothing below Metal1, so a "metal-only" ECO that resized a cell
        would pass under it.
@@ -244,6 +244,6 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
    * - E4
      - 35 clusters would leave under 330 um2 below 56.5% utilization, four antenna diodes.
      - minor
-     - 34 clusters.
+     - The count is the headroom below 56.5% less a reserve of 400 um2, divided by a cluster's 243 um2.
      - placement group and utilization goal of ``signoff/eisack_eco4.toml``
-     - 34 clusters placed
+     - 34 clusters on the layout of 1.4 (release 1.5), 14 on that of 1.6 (run Q)

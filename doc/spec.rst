@@ -489,15 +489,18 @@ Timing closure
 Every stage of the flow times the ``func``, ``bist`` and ``shift`` modes at the slow and the fast corner
 together, and every repair works on all six at once. Setup is repaired to zero slack and hold to a margin of
 100 ps, after the clock tree, on the global routes, and once more on the extracted wires of the routed chip
-in an ECO stage. The last repair is needed because detailed routing took the fast-corner hold of run F from
-the margin down to +29 ps. In run G the ECO added 748 hold buffers and resized 48 cells, and sign-off read
-+0.116 ns of hold at the fast corner in every mode.
+in an ECO stage. The last repair is needed because detailed routing takes the fast-corner hold below the
+margin (+50 ps on the layout of release 1.6). Hold repair pads only the ends below the margin. The margin is
+itself the allowance for wires and coupling, and padding the ends that meet it narrowly as well took 0.6% of
+the core on the layout of 1.6. There the ECO stage adds 28 hold buffers.
 
 The flow does not time ``capture``, which was added in release 1.2 as an ECO on the routed database of release
-1.1. There every capture path met its checks, but the Gray write pointer and the SPI request toggle, which leave
-the trees behind the clock multiplexers for their synchronizers on the ``clk`` tree, had +0.089 ns of hold at
-the fast corner, below the flow's margin. The ECO puts one ``sg13g2_buf_1`` ahead of each of the five
-synchronizer inputs, which lifts them to +0.116 ns, and leaves every other path as it was.
+1.1. The capture ECO puts one hold cell ahead of each capture end below 0.13 ns of hold at the fast corner,
+made slower step by step until the end meets that margin, and leaves every other path as it was. Its margin
+is above the flow's, because sign-off read the paths from the trees behind the clock multiplexers into their
+synchronizers 15 ps below the ECO's timer. On the layout of release 1.6 it adds 373 cells (370
+``sg13g2_buf_1`` and 3 ``sg13g2_dlygate4sd1_1``), 303 of them ahead of scan data inputs and most of the rest
+ahead of SRAM inputs.
 
 Coupling noise at the resets and test controls
 ----------------------------------------------
@@ -1272,10 +1275,15 @@ Test
 Spare cells
 -----------
 
-Release 1.4 fills every free site with decaps, so a fix found after tapeout would find no cell to use and
-would need new base layers. The spare ECO (``eco/spare.tcl``, ``make eco_spare``) puts 34 clusters of spare
-cells into the routed database of 1.4 in place of decaps and fill, ties their inputs and routes only the tie
-nets. No logic cell moves, and no RTL, constraint or logic cell changes.
+The decap ECO fills every free site with decaps, so a fix found after tapeout would find no cell to use and
+would need new base layers. The spare ECO (``eco/spare.tcl``, ``make eco_spare``) puts clusters of spare
+cells into the decap ECO's routed database in place of decaps and fill, ties their inputs and routes only the
+tie nets. No logic cell moves, and no RTL, constraint or logic cell changes.
+
+The count follows from the utilization. The spares may raise the routed utilization to 56.5%, where it still
+reads 56%, less a reserve of 400 um2 for the antenna diodes that routing their ties may add. Logic cells and
+SRAMs count, decaps and fill do not. On the layout of release 1.4 that allowed 34 clusters. On the layout of
+release 1.6, at 56.373% before the spares, it allows 14 clusters (196 cells).
 
 .. list-table:: One cluster, 14 cells and 243 um2
    :header-rows: 1
@@ -1312,15 +1320,14 @@ centre of a cluster is the centre of its cells' outline.
 
 The rules set for reach were every register of the 22 one-cycle loops (the accumulators and their decisions,
 and the NCO phase) and of the receive units within 150 um (Manhattan) of a cluster, and every logic cell within
-300 um. On the layouts of 1.5 and 1.6 they cannot both be met with 34 clusters. The registers are spread
-further than the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to
-0.47 mm), and on the layout of 1.6 a greedy cover of the free places takes 51 clusters for the registers and
-64 in all, and leaves 29 registers beyond 150 um of every free place. The count is held at 34 by the
-utilization. The ECO therefore places each cluster where it reaches the largest share of the registers still
-out of reach plus the largest share of the logic cells still out of reach. ``make spare_check`` measures the
-result on the final database, and the miss stands in ``signoff/pending``.
+300 um. They cannot be met with the count that the utilization allows. The registers are spread further than
+the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to 0.47 mm), and
+on the layout of 1.6 a greedy cover of the free places takes 52 clusters for the registers and 64 in all. The
+ECO therefore places each cluster where it reaches the largest share of the registers still out of reach plus
+the largest share of the logic cells still out of reach. ``make spare_check`` measures the result on the final
+database, and the miss stands in ``signoff/pending``.
 
-.. list-table:: Worst distance to the nearest cluster centre, by unit (release 1.6, run P)
+.. list-table:: Worst distance to the nearest of the 14 cluster centres, by unit (release 1.6, run Q)
    :header-rows: 1
 
    * - unit
@@ -1329,30 +1336,30 @@ result on the final database, and the miss stands in ``signoff/pending``.
      - any cell, um
    * - receive units
      - 2,240
-     - 239.7
-     - 146.9 (other than those registers)
+     - 420.2
+     - 218.4 (other than those registers)
    * - offset accumulators
      - 867
-     - 172.2
-     - 221.3
+     - 361.9
+     - 313.2
    * - channels 0 to 5, each
      - 957
-     - 169.6 to 319.1
-     - 290.4 to 435.9
+     - 269.7 to 345.2
+     - 339.1 to 667.7
    * - transmit units
      - 2,058
      - \-
-     - 598.5
+     - 891.6
    * - host, BIST and resets
      - 465
      - \-
-     - 264.4
+     - 428.2
    * - gates and buffers without a unit name
-     - 52,910
+     - 51,826
      - \-
-     - 617.6
+     - 910.7
 
-In all, 169 of the 2,951 registers lie beyond 150 um (the furthest 319.1 um) and 736 of the 64,282 logic
+In all, 1,141 of the 2,951 registers lie beyond 150 um (the furthest 420.2 um) and 14,065 of the 63,198 logic
 cells beyond 300 um.
 
 Metal-only ECO
