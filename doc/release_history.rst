@@ -23,12 +23,12 @@ present RTL, so its intermediate layouts are no longer those of the earlier rele
      - record
      - change
    * - 1.6
-     - ``059512b``
-     - P
+     - ``3f4ca2b``
+     - Q
      - ``signoff/eisack_eco4.toml``
      - ``runs/2026-12-23_release_1_6.rst``
      - five functional faults mended, SPI inputs from the falling edge, corner views at sign-off's RC, new
-       layout
+       layout with hold repair to the margin alone and 14 spare clusters
    * - 1.5
      - ``c8ca1ce``
      - N
@@ -72,11 +72,14 @@ The figures of the current release are in the targets table of the README. The r
 Release 1.6
 -----------
 
-Release 1.6 is commit ``059512b``. It mends five functional faults that directed tests found, each with a
+Release 1.6 is commit ``3f4ca2b``. It mends five functional faults that directed tests found, each with a
 bench test that fails on the RTL of 1.5, times the SPI inputs from the falling edge of ``spi_sclk``, and hands
-off each corner's parasitics and timing model at sign-off's RC for that corner. Its release run P printed
-``SIGNOFF FAIL`` on the utilization goal alone (``runs/2026-12-23_release_1_6.rst``), so release 1.6 is not
-signed off. The README gives its figures and its weaknesses.
+off each corner's parasitics and timing model at sign-off's RC for that corner. A first run P of commit
+``059512b`` printed ``SIGNOFF FAIL`` on the utilization goal alone, at 56.897%. The flow's hold repair then
+pads only the ends below its margin, and the spare ECO takes the count of clusters that the utilization bound
+allows, 14 on this layout. Release run Q printed ``SIGNOFF PASS`` at 56.483%
+(``runs/2026-12-23_release_1_6.rst``). Release 1.6 is not signed off, because the spare check fails on the
+reach rules. The README gives its figures and its weaknesses.
 
 Release 1.5
 -----------

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
 ``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
-ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's and run P for the spare ECO's on the layout of release 1.6). One row per run that decided something. Figures are from
+ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's and run Q for the spare ECO's on the layout of release 1.6). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -356,4 +356,15 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - \-
      - 0
      - 56.9%
+     - ``2026-12-23_release_1_6.rst``
+   * - sign-off run Q, release 1.6, ``make signoff`` from a clean checkout
+     - ``3f4ca2b``
+     - whole sign-off run of the spare ECO with hold repair to the margin alone and 14 spare clusters,
+       ``SIGNOFF PASS``; every own check passing with its failing case but the spare check
+     - +0.280
+     - 0.00
+     - +0.092
+     - \-
+     - 0
+     - 56.5%
      - ``2026-12-23_release_1_6.rst``
