@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# an ECO on release 1.5: the limits of ECO 2 to ECO 4, unchanged
+# an ECO on the routed database of a release from 1.5 on: the limits of ECO 2 to ECO 4, unchanged
 # about 32,000 cells planned; ceiling at twice that
 cells = 64000
 
