@@ -55,8 +55,9 @@ module tx_lane
   } path_state_t;
 
   typedef struct packed {
+    logic        sent;                            // the H2 of the action went out
     logic        due;                             // the action's offset move is still to come
-    logic [1:0]  late;                            // action whose H3 was not sent, moved at the next H2
+    logic [1:0]  late;                            // action whose offset move was cut, moved at the next H2
     logic [14:0] prbs;                            // tributary PRBS, next bit in bit 14
     path_state_t path;
   } low_state_t;
@@ -266,7 +267,7 @@ module tx_lane
     s1_next.group = group_now;
     s1_next.position = column_phase;
     s1_next.sonet = sonet_now;
-    s1_next.low_action = low_head.path.action;
+    s1_next.low_action = low_head.sent ? low_head.path.action : ACTION_NONE;
 
     if (overhead) begin
       if (row == 4'd0) begin
@@ -500,6 +501,7 @@ module tx_lane
   logic [6:0]   target_offset_column;
   logic [1:0]   target_action;
   logic         late_move;
+  logic         update_now;
   logic [1:0]   offset_action;
   logic [1:0]   word_action;
   logic [9:0]   word_pointer;
@@ -540,8 +542,10 @@ module tx_lane
 
   // A new AU-4 pointer can move the VC-4 between a TU-3's H2 and its H3, so that the H3 is not sent. The
   // action of that frame then moves the offset at the TU-3's next H2, without justification bytes, which is
-  // where the receiver applies it.
+  // where the receiver applies it. A move between the H1 and the H2 leaves no pointer word, so an H3 that
+  // follows acts only after its H2, and an increment or decrement without its H2 is not made.
   assign late_move = s3.kind == KIND_H2 && !aligned && low_base.late != ACTION_NONE;
+  assign update_now = s3.update && (aligned || low_base.sent);
   assign offset_action = late_move ? low_base.late : target_action;
 
   // Pointer word NNNN SS IDIDIDIDID
@@ -638,7 +642,7 @@ module tx_lane
   assign write_pointer = (s3.kind == KIND_H1 && decision_action_now == ACTION_NEW)
                          || (s3.kind == KIND_H2
                              && (target_action == ACTION_INCREMENT || target_action == ACTION_DECREMENT));
-  assign write_offset = (s3.update && target_action != ACTION_NONE) || late_move;
+  assign write_offset = (update_now && target_action != ACTION_NONE) || late_move;
   assign new_pointer = (s3.kind == KIND_H1 ? decision_value_now : pointer_step)
                        ^ (aligned ? POINTER_ALIGNED : 10'd0);
   assign new_offset_row = offset_next_row ^ (aligned ? OFFSET_ALIGNED : 4'd0);
@@ -733,9 +737,13 @@ module tx_lane
     if (write_low && write_action) begin
       low_write.path.action = decision_action_now;
       low_write.due = decision_action_now != ACTION_NONE;
-      if (low_base.due) begin
+      low_write.sent = 1'b0;
+      if (low_base.due && (low_base.sent || low_base.path.action == ACTION_NEW)) begin
         low_write.late = low_base.path.action;
       end
+    end
+    if (write_low && s3.kind == KIND_H2) begin
+      low_write.sent = 1'b1;
     end
     if (write_high && write_pointer) begin
       high_write.pointer = new_pointer;
@@ -751,7 +759,7 @@ module tx_lane
       low_write.path.offset_row = new_offset_row;
       low_write.path.offset_column = offset_next_column;
     end
-    if (write_low && s3.update) begin
+    if (write_low && update_now) begin
       low_write.due = 1'b0;
     end
     if (write_low && late_move) begin
@@ -794,6 +802,7 @@ module tx_lane
       low_write.prbs = '0;
       low_write.path.pointer = '0;
       low_write.path.action = '0;
+      low_write.sent = 1'b0;
       low_write.due = 1'b0;
       low_write.late = '0;
       low_write.path.offset_row = '0;
