@@ -103,7 +103,9 @@ A pointer sent in frame ``n`` applies from the byte after its H3 to the H3 of fr
 byte at payload position ``x`` has index ``(x - unit * pointer) mod size``. When a new AU-4 pointer moves the
 VC-4 after a TU-3's H1 and H2 and before its H3, that H3 never passes. The TU-3's change of that frame (new
 pointer, increment or decrement) then applies from its next H2, without the H3 byte or the stuff byte of a
-justification. Transmitter and receiver follow the same rule.
+justification. Transmitter and receiver follow the same rule. When the move comes after the TU-3's H1 and
+before its H2, an increment or decrement of that frame is not made. A new pointer of that frame is sent from
+the TU-3's next H1 as a normal pointer with the new value, and the payload follows it from the next H2.
 
 - Increment: the I bits are inverted in frame ``n``. The ``unit`` bytes after H3 in frame ``n`` carry no data
   (sent as zero), and the pointer is one higher from the byte after them.
