@@ -34,6 +34,11 @@ package eisack_model;
   localparam int CLASS_NEW_VALUE = 5;
   localparam int CLASS_INVALID = 6;
 
+  // how a TU-3 goes on after an H1 whose H2 a new AU-4 pointer cut
+  localparam int CUT_SAME_FRAME = 0;    // its H1 again in the same frame
+  localparam int CUT_NEXT_FRAME = 1;    // its next H1 in the next frame
+  localparam int CUT_AT_H3 = 2;         // its H3 without the H2
+
   // CHANNEL ARITHMETIC
   localparam longint MASK40 = 64'h0000_00FF_FFFF_FFFF;
   localparam longint MASK56 = 64'h00FF_FFFF_FFFF_FFFF;
@@ -224,6 +229,12 @@ package eisack_model;
     int cut_pointer[PATHS];
     bit [15:0] pointer_word[PATHS];
     longint h1_stamp[PATHS];     // caller's time of the word that carried H1
+    bit h1_open[PATHS];          // an H1 has passed and its H2 not yet
+    longint h1_frame[PATHS];
+    bit new_cut[PATHS];          // check role: a new pointer whose H2 was cut, expected from the next H1
+    bit [1:0] new_cut_high[PATHS];
+    int new_cut_frame[PATHS];
+    longint new_cut_stamp[PATHS];
     int path_frame[PATHS];
     int last_action_frame[PATHS];
 
@@ -275,6 +286,7 @@ package eisack_model;
     int error_limit = 20;
     path_event events[$];
     path_event decisions[$];     // every pointer of every path, in check role
+    path_event cuts[$];          // H1 without its H2: the action in kind and the alignment that followed in value
     bit log_decisions = 0;
     bit keep_events = 1;
     bit check_spacing = 1;
@@ -310,6 +322,8 @@ package eisack_model;
       act_value[p] = 0;
       stuff_pending[p] = 0;
       cut_pending[p] = 0;
+      h1_open[p] = 0;
+      new_cut[p] = 0;
       path_frame[p] = 0;
       last_action_frame[p] = -100;
       state[p] = STATE_NORM;
@@ -491,6 +505,9 @@ package eisack_model;
     // A new AU-4 pointer can move the VC-4 after a TU-3's H1 and H2 and before its H3, so that neither the H3
     // nor position 0 of the TU-3 passes in that frame. The TU-3's change of that frame then applies from its
     // next H2, without the H3 byte of a decrement or the stuff byte of an increment.
+    // When the move comes between the H1 and the H2, the H1 is no pointer word. Its increment or decrement is
+    // not made, and its new pointer goes out as a normal pointer from the next H1 and applies from the next H2.
+    // The cut shows at the next H1, H3 or position 0 of the path, whichever passes first.
     function bit cut_applies(int p);
       return p >= 4 && !sonet[path_group(p)] && act[p] != ACT_NONE;
     endfunction
@@ -507,9 +524,12 @@ package eisack_model;
 
     // POINTER BYTES
     function byte unsigned h1_byte(int p, byte unsigned v);
+      if (h1_open[p]) drop_cut_word(p, frame_count == h1_frame[p] ? CUT_SAME_FRAME : CUT_NEXT_FRAME);
       last_pointer_path[byte_slot] = p;
       last_pointer_byte[byte_slot] = 1;
       h1_stamp[p] = stamp;
+      h1_open[p] = 1;
+      h1_frame[p] = frame_count;
       if (role == ROLE_BUILD) begin
         bit sonet_group = sonet[path_group(p)];
         bit [1:0] ss = path_size_bits(p, sonet_group);
@@ -543,6 +563,7 @@ package eisack_model;
     function byte unsigned h2_byte(int p, byte unsigned v);
       last_pointer_path[byte_slot] = p;
       last_pointer_byte[byte_slot] = 2;
+      h1_open[p] = 0;
       if (role == ROLE_BUILD) begin
         if (cut_pending[p]) begin
           ptr[p] = cut_pointer[p];
@@ -559,6 +580,7 @@ package eisack_model;
         stuff_pending[p] = 0;
       end
       pointer_word[p][7:0] = v;
+      if (role == ROLE_CHECK && new_cut[p]) take_cut_pointer(p, pointer_word[p]);
       if (role == ROLE_CHECK) check_pointer(p, pointer_word[p]);
       else if (interpret_on) interpret_pointer(p, pointer_word[p]);
       else act[p] = ACT_NONE;
@@ -567,6 +589,7 @@ package eisack_model;
     endfunction
 
     function byte unsigned h3_byte(int p, int k, byte unsigned v);
+      if (h1_open[p]) drop_cut_word(p, CUT_AT_H3);
       if (act[p] == ACT_DEC) begin
         bit sonet_group = sonet[path_group(p)];
         int size = path_size(p, sonet_group);
@@ -576,6 +599,82 @@ package eisack_model;
       end
       if (role == ROLE_CHECK && v != 0) report($sformatf("H3 of path %0d is %02x without a decrement", p, v));
       return role == ROLE_BUILD ? 8'h00 : v;
+    endfunction
+
+    // H1 without H2
+    function void drop_cut_word(int p, int alignment);
+      int a = ACT_NONE;
+      path_event c;
+      h1_open[p] = 0;
+      if (role == ROLE_BUILD) begin
+        a = act[p];
+        if (act[p] == ACT_NEW) begin
+          cut_pending[p] = 1;
+          cut_pointer[p] = act_value[p];
+        end
+        act[p] = ACT_NONE;
+      end else if (role == ROLE_CHECK) begin
+        a = lone_action(p);
+        if (a < 0) begin
+          report($sformatf("path %0d H1 %02x without its H2, with pointer %0d", p, pointer_word[p][15:8], ptr[p]));
+          a = ACT_NONE;
+        end
+        // The value of a new pointer shows with the next word, and so does its decision.
+        if (a == ACT_NEW) begin
+          new_cut[p] = 1;
+          new_cut_high[p] = pointer_word[p][9:8];
+          new_cut_frame[p] = path_frame[p];
+          new_cut_stamp[p] = h1_stamp[p];
+        end else begin
+          record_decision(p, a, ptr[p], path_frame[p], h1_stamp[p]);
+        end
+        if (a != ACT_NONE) count_action(p, a, ptr[p], a != ACT_NEW);
+      end
+      c = new(p, a, alignment, path_frame[p], word_count, h1_stamp[p]);
+      cuts.push_back(c);
+      if (role != ROLE_RECEIVE) path_frame[p]++;
+    endfunction
+
+    // Action of an H1 byte alone: its N bits and pointer bits 9 and 8.
+    function int lone_action(int p);
+      bit [7:0] h1 = pointer_word[p][15:8];
+      bit [1:0] ss = path_size_bits(p, sonet[path_group(p)]);
+      bit [1:0] high = new_cut[p] ? new_cut_high[p] : 2'(ptr[p] >> 8);
+      if (h1[7:2] == {4'b1001, ss}) return ACT_NEW;
+      if (h1[7:2] != {4'b0110, ss}) return -1;
+      case (h1[1:0] ^ high)
+        2'b00: return ACT_NONE;
+        2'b10: return ACT_INC;
+        2'b01: return ACT_DEC;
+        default: return -1;
+      endcase
+    endfunction
+
+    function void take_cut_pointer(int p, bit [15:0] w);
+      bit sonet_group = sonet[path_group(p)];
+      new_cut[p] = 0;
+      if (w[15:10] != {4'b0110, path_size_bits(p, sonet_group)} || w[9:8] != new_cut_high[p] ||
+          int'(w[9:0]) > path_maximum(p, sonet_group)) begin
+        report($sformatf("path %0d pointer word %04x after a new pointer whose H2 was cut", p, w));
+        return;
+      end
+      ptr[p] = w[9:0];
+      record_decision(p, ACT_NEW, ptr[p], new_cut_frame[p], new_cut_stamp[p]);
+      log_event(p, ACT_NEW, ptr[p]);
+    endfunction
+
+    function void record_decision(int p, int a, int value, int frame, longint at);
+      path_event d;
+      if (!log_decisions) return;
+      d = new(p, a, value, frame, word_count, at);
+      decisions.push_back(d);
+    endfunction
+
+    function void count_action(int p, int a, int value, bit logged);
+      if (check_spacing && path_frame[p] - last_action_frame[p] < 4)
+        report($sformatf("path %0d acts in frame %0d after frame %0d", p, path_frame[p], last_action_frame[p]));
+      last_action_frame[p] = path_frame[p];
+      if (logged) log_event(p, a, value);
     endfunction
 
     // TRANSMITTER RULES
@@ -598,16 +697,8 @@ package eisack_model;
       end
       act[p] = a;
       act_value[p] = w[9:0];
-      if (log_decisions) begin
-        path_event d = new(p, a, a == ACT_NEW ? int'(w[9:0]) : ptr[p], path_frame[p], word_count, h1_stamp[p]);
-        decisions.push_back(d);
-      end
-      if (a != ACT_NONE) begin
-        if (check_spacing && path_frame[p] - last_action_frame[p] < 4)
-          report($sformatf("path %0d acts in frame %0d after frame %0d", p, path_frame[p], last_action_frame[p]));
-        last_action_frame[p] = path_frame[p];
-        log_event(p, a, a == ACT_NEW ? int'(w[9:0]) : ptr[p]);
-      end
+      record_decision(p, a, a == ACT_NEW ? int'(w[9:0]) : ptr[p], path_frame[p], h1_stamp[p]);
+      if (a != ACT_NONE) count_action(p, a, a == ACT_NEW ? int'(w[9:0]) : ptr[p], 1);
     endfunction
 
     // RECEIVER RULES
@@ -758,6 +849,7 @@ package eisack_model;
       int unit = path_unit(p);
       int maximum = path_maximum(p, sonet_group);
       int index;
+      if (x == 0 && h1_open[p]) drop_cut_word(p, CUT_NEXT_FRAME);
       if (x == 0) begin
         case (act[p])
           ACT_INC: begin
@@ -871,6 +963,8 @@ package eisack_model;
       // opportunity byte
       if (role == ROLE_BUILD) begin
         v = 0;
+        // A row whose control byte a pointer move skipped carries data in S by its row, as the transmitter's does.
+        if (control_row[t] != r) s_data[t] = r % 3 == 0;
         if (s_data[t]) v[5] = generator[t].next();
         for (int i = 4; i >= 0; i--) v[i] = generator[t].next();
         return v;
@@ -1591,6 +1685,71 @@ package eisack_model;
   endfunction
 
   // SELF CHECK
+  // The AU-4 of group 0 moves from 714 to 192 and cuts the H2 of an increment, a decrement and a new pointer of
+  // its TU-3, whose H1 comes again in row 5. The move skips six whole VC-4 rows, so a receiver that keeps the C
+  // bits of the row before it decides the S bits as the transmitter does. The receiver takes the new value of
+  // TU-3 6 on its third word, and tributary 2 is left out of the receive comparison from the cut on.
+  function automatic int h2_cut_check();
+    int errors = 0;
+    int late_errors = 0;
+    line_engine source = new(line_engine::ROLE_BUILD, "model source");
+    line_engine check = new(line_engine::ROLE_CHECK, "model check");
+    line_engine receive = new(line_engine::ROLE_RECEIVE, "model receive");
+    for (int p = 0; p < PATHS; p++) begin
+      source.ptr[p] = p == 0 ? 714 : 0;
+      check.ptr[p] = source.ptr[p];
+      receive.accepted[p] = source.ptr[p];
+    end
+    receive.ptr[0] = 714;
+    for (int f = 0; f < 5; f++) begin
+      for (int w = 0; w < FRAME_WORDS; w++) begin
+        bit [15:0] word;
+        if (w == 0 && f == 2) begin
+          source.request[0] = ACT_NEW;
+          source.request_value[0] = 192;
+          source.request[4] = ACT_INC;
+          source.request[5] = ACT_DEC;
+          source.request[6] = ACT_NEW;
+          source.request_value[6] = 400;
+          late_errors = receive.prbs_check[2].errors;
+        end
+        word = source.build_word();
+        check.take_word(word);
+        receive.take_word(word);
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          if (f >= 2 && t != 2 && receive.word_bits[t] != check.word_bits[t]) begin
+            if (errors < 10) $display("BENCH FAIL model: tributary %0d count %0d against %0d around an H2 cut", t,
+                                      receive.word_bits[t], check.word_bits[t]);
+            errors++;
+          end
+        end
+      end
+    end
+    late_errors = receive.prbs_check[2].errors - late_errors;
+    if (check.errors + check.prbs_errors() + receive.prbs_errors() - late_errors != 0) begin
+      $display("BENCH FAIL model: %0d line and %0d and %0d PRBS errors around an H2 cut", check.errors,
+               check.prbs_errors(), receive.prbs_errors() - late_errors);
+      errors++;
+    end
+    for (int p = 4; p < 7; p++) begin
+      int action = p == 4 ? ACT_INC : (p == 5 ? ACT_DEC : ACT_NEW);
+      int expected = p == 6 ? 400 : 0;
+      int found = 0;
+      foreach (check.cuts[k])
+        if (check.cuts[k].path == p && check.cuts[k].kind == action && check.cuts[k].value == CUT_SAME_FRAME) found++;
+      foreach (source.cuts[k])
+        if (source.cuts[k].path == p && source.cuts[k].kind == action && source.cuts[k].value == CUT_SAME_FRAME)
+          found++;
+      if (found != 2 || source.ptr[p] != expected || check.ptr[p] != expected || receive.ptr[p] != expected ||
+          receive.count_inc[p] + receive.count_dec[p] + receive.count_ndf[p] != 0) begin
+        $display("BENCH FAIL model: TU-3 %0d at %0d, %0d and %0d after its %s was cut at H2 (%0d cuts seen)", p,
+                 source.ptr[p], check.ptr[p], receive.ptr[p], action_name(action), found);
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
   function automatic int self_check();
     int errors = 0;
     byte unsigned expected[8] = '{8'hFE, 8'h04, 8'h18, 8'h51, 8'hE4, 8'h59, 8'hD4, 8'hFA};
@@ -1684,6 +1843,7 @@ package eisack_model;
         errors++;
       end
     end
+    errors += h2_cut_check();
     return errors;
   endfunction
 
