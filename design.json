@@ -83,7 +83,8 @@
       "+test=resets",
       "+test=bist_traffic",
       "+test=tributaries",
-      "+test=registers"
+      "+test=registers",
+      "+test=h2_cuts"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2477,6 +2477,136 @@ module eisack_tb;
                    predicted_actions, predictions_uncertain, predictor.other_reading_used));
   endtask
 
+  // H2 CUTS
+  // The loop with the AU-4 of groups 1 to 3 at 714, 728 and 750, where the H1 of their TU-3 go out in row 2,
+  // ahead of the AU-4's H1, and their H2 in row 3 after it. In frame 6 new AU-4 pointers cut those H2 after an
+  // increment, a decrement and a new pointer in each group, and bring the H1 again in the same frame (288), the
+  // H3 without the H2 (628), or the next H1 in the next frame (560). Each TU-3 position takes each action once.
+  // The transmit check follows every byte of the nine TU-3 at the pointers that their words carry.
+  int h2_cut_from[3] = '{714, 728, 750};
+  int h2_cut_to[3] = '{288, 628, 560};
+  int h2_cut_alignment[3] = '{CUT_SAME_FRAME, CUT_AT_H3, CUT_NEXT_FRAME};
+  int h2_cut_action[9] = '{ACT_INC, ACT_DEC, ACT_NEW, ACT_DEC, ACT_NEW, ACT_INC, ACT_NEW, ACT_INC, ACT_DEC};
+  int h2_cut_pointer[9] = '{515, 108, 300, 700, 82, 650, 253, 400, 764};
+  int h2_cut_increments[3] = '{7, 12, 14};
+  bit [15:0] h2_cut_decrements = 16'h8500;    // paths 8, 10 and 15
+
+  function automatic string alignment_name(int alignment);
+    if (alignment == CUT_SAME_FRAME) return "its H1 again in the same frame";
+    if (alignment == CUT_AT_H3) return "its H3 without the H2";
+    return "its next H1 in the next frame";
+  endfunction
+
+  task automatic run_h2_cuts();
+    bit [31:0] data;
+    bit [2:0] moved = 0;
+    longint frame0;
+    longint cut_frame;
+    int expected[9];
+    int line_errors_before;
+
+    watchdog_cycles = 130_000;
+    source_mode = SOURCE_LOOP;
+    bit_offset = 5;
+    predict_on = 1;
+    spi.stretch = 1;
+    chip_reset(16);
+
+    // FRAMES 0 TO 2
+    // The receiver is first in frame in frame 1, where the AU-4 move with new data flags. That move sends the H2
+    // and H3 of their TU-3 a second time, and the transmitter would repeat a TU-3 change of that frame there, so
+    // the TU-3 pointers are set in frame 2.
+    frame0 = tx_frame_starts.size() > 0 ? tx_frame_starts[0] : cycle;
+    cut_frame = frame0 + 6 * FRAME_CYCLES;
+    wait_until(frame0 + 5400);
+    for (int g = 1; g < 4; g++) write_pointer(g, h2_cut_from[g - 1]);
+    wait_in_frame(FRAME_CYCLES, "loop");
+    wait_until(frame0 + FRAME_CYCLES + 5400);
+    for (int k = 0; k < 9; k++) write_pointer(7 + k, h2_cut_pointer[k]);
+
+    // The pointers of TU-3 10 and 12 put information bytes into the H3 of a decrement and the stuff byte of an
+    // increment. A new value differs from the old one in two I and two D bits, so the receiver takes it for
+    // neither an increment nor a decrement.
+    for (int k = 0; k < 9; k++)
+      expected[k] = h2_cut_action[k] == ACT_NEW ? h2_cut_pointer[k] ^ 'h0F0 : h2_cut_pointer[k];
+
+    // FRAMES 3 AND 4
+    // The increments come from the offset accumulators two to three thousand cycles before the frame of the
+    // cut, after the TU-3's H1 of the frame before, and the decrements from the low engine at its start.
+    wait_until(frame0 + 3 * FRAME_CYCLES + 500);
+    event_paths = 16'hFF8E;
+    events_baseline();
+    write_entry(1, 0, entry_word(ACT_DEC, 2, 0));
+    write_entry(1, 1, entry_word(ACT_NONE, 16383, 0));
+    for (int k = 0; k < 3; k++) begin
+      offset_accumulator a = predictor.accumulator[h2_cut_increments[k]];
+      longint room = (longint'(a.value) + 64'sd2147483648) / 73644 + 1;
+      longint due = cut_frame - 3000 + 400 * k - room - WRITE_DELAY - 200;
+      if (due < cycle) fail($sformatf("the increment of TU-3 %0d is due at cycle %0d", h2_cut_increments[k], due));
+      wait_until(due);
+      write_offset(h2_cut_increments[k], -73644);
+    end
+    wait_until(frame0 + 4 * FRAME_CYCLES + 6000);
+    start_engine(1, 0, 1, h2_cut_decrements);
+
+    // FRAME 5
+    // The new pointers go out after the TU-3's H1 in row 2 and the AU-4's H1 in row 3.
+    wait_until(frame0 + 5 * FRAME_CYCLES + 5400);
+    for (int k = 0; k < 9; k++) if (h2_cut_action[k] == ACT_NEW) write_pointer(7 + k, expected[k]);
+    for (int g = 1; g < 4; g++) write_pointer(g, h2_cut_to[g - 1]);
+    line_errors_before = tx_check.errors;
+    if (tx_check.prbs_errors() != 0 || cycle > cut_frame - 200)
+      fail($sformatf("%0d transmit PRBS errors before the cuts, writes until cycle %0d", tx_check.prbs_errors(),
+                     cycle));
+
+    // FRAMES 6 AND 7
+    // Each TU-3 is followed for a row past its next H2, which comes in row 2 of frame 7 at the latest.
+    wait_until(cut_frame + FRAME_CYCLES + 6000);
+    foreach (tx_check.events[k]) begin
+      path_event e = tx_check.events[k];
+      if (e.path >= 1 && e.path < 4 && e.kind == ACT_NEW && e.value == h2_cut_to[e.path - 1] &&
+          e.stamp >= cut_frame && e.stamp < cut_frame + FRAME_CYCLES) moved[e.path - 1] = 1;
+    end
+    for (int g = 1; g < 4; g++) begin
+      if (!moved[g - 1]) fail($sformatf("the AU-4 of group %0d did not move to %0d in frame 6", g, h2_cut_to[g - 1]));
+    end
+    for (int k = 0; k < 9; k++) begin
+      int p = 7 + k;
+      int alignment = h2_cut_alignment[path_group(p) - 1];
+      int cuts = 0;
+      bit planned = 0;
+      foreach (tx_check.cuts[c]) begin
+        path_event e = tx_check.cuts[c];
+        if (e.path != p || e.stamp < cut_frame || e.stamp >= cut_frame + FRAME_CYCLES) continue;
+        cuts++;
+        if (e.kind == h2_cut_action[k] && e.value == alignment) planned = 1;
+      end
+      if (cuts != 1 || !planned)
+        fail($sformatf("TU-3 %0d sent %0d H1 without H2 in frame 6, not one %s followed by %s", p, cuts,
+                       change_name(h2_cut_action[k]), alignment_name(alignment)));
+      if (tx_check.prbs_check[p - 4].errors != 0 || tx_check.ptr[p] != expected[k])
+        fail($sformatf("TU-3 %0d carries pointer %0d for %0d with %0d PRBS errors after its %s was cut at H2 and %s",
+                       p, tx_check.ptr[p], expected[k], tx_check.prbs_check[p - 4].errors,
+                       change_name(h2_cut_action[k]), alignment_name(alignment)));
+    end
+    if (tx_check.errors != line_errors_before)
+      fail($sformatf("%0d transmit line errors from the cuts on", tx_check.errors - line_errors_before));
+
+    // REGISTERS
+    for (int p = 1; p < PATHS; p++) begin
+      if (!event_paths[p]) continue;
+      reg_read(TX_POINTER + 16'(p), data);
+      if (data[9:0] != tx_check.ptr[p])
+        fail($sformatf("TX_POINTER[%0d] reads %0d, the line carries %0d", p, data[9:0], tx_check.ptr[p]));
+      check_tx_events(p);
+      check_path(p, 0);
+    end
+    check_events_since_baseline();
+    check_dropped();
+    note($sformatf("decisions compared %0d, actions %0d, uncertain %0d, on the other NDF reading %0d", predictions,
+                   predicted_actions, predictions_uncertain, predictor.other_reading_used));
+  endtask
+
   // UNLISTED ADDRESSES AND LOF TIME
   // Writes to unlisted addresses within the range that each block could decode leave every listed register
   // as it was and start nothing. LOF is set and cleared at once when its time is lowered below the time that
@@ -2702,6 +2832,7 @@ module eisack_tb;
       "resets": run_resets();
       "bist_traffic": run_bist_traffic();
       "tributaries": run_tributaries();
+      "h2_cuts": run_h2_cuts();
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
