@@ -492,17 +492,17 @@ Every stage of the flow times the ``func``, ``bist`` and ``shift`` modes at the 
 together, and every repair works on all six at once. Setup is repaired to zero slack and hold to a margin of
 100 ps, after the clock tree, on the global routes, and once more on the extracted wires of the routed chip
 in an ECO stage. The last repair is needed because detailed routing takes the fast-corner hold below the
-margin (+50 ps on the layout of release 1.6). Hold repair pads only the ends below the margin. The margin is
+margin (+54 ps on the layout of release 1.7). Hold repair pads only the ends below the margin. The margin is
 itself the allowance for wires and coupling, and padding the ends that meet it narrowly as well took 0.6% of
-the core on the layout of 1.6. There the ECO stage adds 28 hold buffers.
+the core on the layout of 1.6. On the layout of 1.7 the ECO stage adds 28 hold buffers.
 
 The flow does not time ``capture``, which was added in release 1.2 as an ECO on the routed database of release
 1.1. The capture ECO puts one hold cell ahead of each capture end below 0.13 ns of hold at the fast corner,
 made slower step by step until the end meets that margin, and leaves every other path as it was. Its margin
 is above the flow's, because sign-off read the paths from the trees behind the clock multiplexers into their
-synchronizers 15 ps below the ECO's timer. On the layout of release 1.6 it adds 373 cells (370
-``sg13g2_buf_1`` and 3 ``sg13g2_dlygate4sd1_1``), 303 of them ahead of scan data inputs and most of the rest
-ahead of SRAM inputs.
+synchronizers 15 ps below the ECO's timer. On the layout of release 1.7 it adds 288 cells (283
+``sg13g2_buf_1`` and 5 ``sg13g2_dlygate4sd1_1``), 210 of them ahead of scan data inputs, 74 ahead of SRAM
+inputs and 4 ahead of data inputs.
 
 Coupling noise at the resets and test controls
 ----------------------------------------------
@@ -763,9 +763,10 @@ most, so the noise ECO strengthens the drivers:
 - a buffer that drives a net at risk of 1,500 um or more becomes ``buf_16``;
 - the first buffer behind each pad becomes ``buf_4``.
 
-Each cell keeps its place where the fill beside it makes room, and keeps its size otherwise. Only the three
-trunk buffers of the ``clk`` reset tree move, along their rows by up to 21 um. The figures of each run are in
-the ECO's record in ``runs/``.
+Each cell keeps its place where the fill beside it makes room, and keeps its size otherwise. Only the trunk
+buffers of the ``clk`` reset tree may move, along their rows by up to 60 sites (28.8 um). On the layout of
+release 1.7 none of them moved, and two keep ``buf_8`` for want of room, on nets that the estimate flags
+(``signoff/pending``). The figures of each run are in the ECO's record in ``runs/``.
 
 Port budgets
 ------------
@@ -1285,7 +1286,7 @@ tie nets. No logic cell moves, and no RTL, constraint or logic cell changes.
 The count follows from the utilization. The spares may raise the routed utilization to 56.5%, where it still
 reads 56%, less a reserve of 400 um2 for the antenna diodes that routing their ties may add. Logic cells and
 SRAMs count, decaps and fill do not. On the layout of release 1.4 that allowed 34 clusters. On the layout of
-release 1.6, at 56.373% before the spares, it allows 14 clusters (196 cells).
+release 1.7, at 56.333% before the spares, it allows 19 clusters (266 cells).
 
 .. list-table:: One cluster, 14 cells and 243 um2
    :header-rows: 1
@@ -1324,12 +1325,12 @@ The rules set for reach were every register of the 22 one-cycle loops (the accum
 and the NCO phase) and of the receive units within 150 um (Manhattan) of a cluster, and every logic cell within
 300 um. They cannot be met with the count that the utilization allows. The registers are spread further than
 the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to 0.47 mm), and
-on the layout of 1.6 a greedy cover of the free places takes 52 clusters for the registers and 64 in all. The
+on the layout of 1.7 a greedy cover of the free places takes 55 clusters for the registers and 69 in all. The
 ECO therefore places each cluster where it reaches the largest share of the registers still out of reach plus
 the largest share of the logic cells still out of reach. ``make spare_check`` measures the result on the final
 database, and the miss stands in ``signoff/pending``.
 
-.. list-table:: Worst distance to the nearest of the 14 cluster centres, by unit (release 1.6, run Q)
+.. list-table:: Worst distance to the nearest of the 19 cluster centres, by unit (release 1.7, run R)
    :header-rows: 1
 
    * - unit
@@ -1338,30 +1339,30 @@ database, and the miss stands in ``signoff/pending``.
      - any cell, um
    * - receive units
      - 2,240
-     - 420.2
-     - 218.4 (other than those registers)
+     - 406.6
+     - 193.4 (other than those registers)
    * - offset accumulators
      - 867
-     - 361.9
-     - 313.2
+     - 340.2
+     - 376.2
    * - channels 0 to 5, each
      - 957
-     - 269.7 to 345.2
-     - 339.1 to 667.7
+     - 176.1 to 376.2
+     - 297.9 to 556.3
    * - transmit units
-     - 2,058
+     - 2,070
      - \-
-     - 891.6
+     - 838.3
    * - host, BIST and resets
      - 465
      - \-
-     - 428.2
+     - 544.7
    * - gates and buffers without a unit name
-     - 51,826
+     - 52,594
      - \-
-     - 910.7
+     - 859.0
 
-In all, 1,141 of the 2,951 registers lie beyond 150 um (the furthest 420.2 um) and 14,065 of the 63,198 logic
+In all, 705 of the 2,951 registers lie beyond 150 um (the furthest 406.6 um) and 8,581 of the 63,978 logic
 cells beyond 300 um.
 
 Metal-only ECO
