@@ -1,16 +1,17 @@
 Release history
 ===============
 
-Eisack-PJA has had seven releases, 1.0 to 1.6. Releases 1.1, 1.2, 1.4 and 1.5 each change the routed database of an
-earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Release 1.6
-mends five functional faults in the RTL and lays the chip out again from synthesis, with every ECO of the
+Eisack-PJA has had eight releases, 1.0 to 1.7. Releases 1.1, 1.2, 1.4 and 1.5 each change the routed database of an
+earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Releases 1.6
+and 1.7 mend functional faults in the RTL and lay the chip out again from synthesis, with every ECO of the
 chain run again on the new database. Each release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout. We name the releases by commit, since the repository keeps no tags.
 
 An earlier release is rebuilt and signed off at its own commit. The targets ``make signoff_eco3``,
 ``signoff_eco2`` and ``signoff_eco1``, which sign off the layouts of releases 1.4, 1.3 and 1.1, and ``make
-signoff`` of release 1.5, run at commit ``2f97983``. From release 1.6 on, the chain of ECOs is built from the
-present RTL, so its intermediate layouts are no longer those of the earlier releases.
+signoff`` of release 1.5, run at commit ``2f97983``, and ``make signoff`` of release 1.6 at commit ``3f4ca2b``.
+From release 1.6 on, the chain of ECOs is built from the present RTL, so its intermediate layouts are no
+longer those of the earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,12 @@ present RTL, so its intermediate layouts are no longer those of the earlier rele
      - sign-off configuration
      - record
      - change
+   * - 1.7
+     - ``c15c923``
+     - R
+     - ``signoff/eisack_eco4.toml``
+     - ``runs/2026-12-24_release_1_7.rst``
+     - a TU-3 change whose H2 a new AU-4 pointer cuts moves no payload, new layout with 19 spare clusters
    * - 1.6
      - ``3f4ca2b``
      - Q
@@ -69,6 +76,17 @@ present RTL, so its intermediate layouts are no longer those of the earlier rele
 The figures of the current release are in the targets table of the README. The run table is
 ``runs/README.rst``.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit ``c15c923``. It mends the transmitter for a TU-3 increment or decrement whose H2 a new
+AU-4 pointer cuts, which moved the payload without the pointer, with the bench run ``h2_cuts`` that fails on
+the RTL of 1.6. The chip is laid out again from synthesis with the scripts of 1.6, and the utilization bound
+allows 19 spare clusters on this layout. Release run R printed ``SIGNOFF PASS`` at 56.482%
+(``runs/2026-12-24_release_1_7.rst``). Release 1.7 is not signed off, because the spare check fails on the
+reach rules and the noise check on two nets of the ``clk`` reset tree. The README gives its figures and its
+weaknesses.
+
 Release 1.6
 -----------
 
@@ -78,8 +96,11 @@ off each corner's parasitics and timing model at sign-off's RC for that corner. 
 ``059512b`` printed ``SIGNOFF FAIL`` on the utilization goal alone, at 56.897%. The flow's hold repair then
 pads only the ends below its margin, and the spare ECO takes the count of clusters that the utilization bound
 allows, 14 on this layout. Release run Q printed ``SIGNOFF PASS`` at 56.483%
-(``runs/2026-12-23_release_1_6.rst``). Release 1.6 is not signed off, because the spare check fails on the
-reach rules. The README gives its figures and its weaknesses.
+(``runs/2026-12-23_release_1_6.rst``): setup +0.280 ns, hold +0.092 ns, 60.15 mW, IR drop 2.36 and 1.82 mV,
+DRC and LVS clean. Release 1.6 is not signed off, because the spare check fails on the reach rules (1,141 of
+2,951 registers beyond 150 um and 14,065 of 63,198 cells beyond 300 um of its 14 clusters). Its known
+weaknesses are those that the README lists for release 1.7, with run Q's figures, and the transmitter's
+handling of a TU-3 change whose H2 a new AU-4 pointer cuts, which release 1.7 mends.
 
 Release 1.5
 -----------

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
 ``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
-ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's and run Q for the spare ECO's on the layout of release 1.6). One row per run that decided something. Figures are from
+ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's, run Q for the spare ECO's on the layout of release 1.6 and run R on that of release 1.7). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -368,3 +368,25 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.5%
      - ``2026-12-23_release_1_6.rst``
+   * - trial, working copy with the mend of release 1.7 alone
+     - ``d513437``
+     - the chain to the spare ECO's routed database with 19 spare clusters; sign-off's slack and electrical
+       groups passed
+     - +0.671
+     - 0.00
+     - +0.081
+     - \-
+     - \-
+     - \-
+     - ``2026-12-24_release_1_7.rst``
+   * - sign-off run R, release 1.7, ``make signoff`` from a clean checkout
+     - ``c15c923``
+     - whole sign-off run of the spare ECO, ``SIGNOFF PASS``; every own check passing with its failing case but
+       the spare check and the noise check
+     - +0.671
+     - 0.00
+     - +0.081
+     - \-
+     - 0
+     - 56.5%
+     - ``2026-12-24_release_1_7.rst``
