@@ -212,7 +212,9 @@ In run Q two trunk buffers moved to find room, and no net was flagged. The glitc
 coupling from release 1.3 on, bounds both nets at 0.181 and 0.141 of the supply at the slow corner and 0.253
 and 0.195 at the fast, against 0.40, and no simulation was needed. The estimate's warning level lies near
 0.62, so its figure of 0.63 is above it by little. The miss stands in ``signoff/pending`` with its figure and
-cause. No change of the noise ECO was tried in this release. Its failing case, which ``make signoff`` skips
+cause. A probe on run R's final database, with both buffers swapped to ``sg13g2_buf_16`` in place and their
+overlap with the cells beside them left aside, read no flagged net in the estimate, so room for the larger
+cell is what the two nets need. No change of the noise ECO was tried in this release. Its failing case, which ``make signoff`` skips
 once the check itself has failed, was run on run R's build folder afterwards and flags 21 nets of the
 chip's own layout before the noise ECO, worst ``clk_reset_net_1434`` at 0.68, as it must.
 
