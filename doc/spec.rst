@@ -101,11 +101,14 @@ whose positions are counted in transmission order from the byte after H3.
 
 A pointer sent in frame ``n`` applies from the byte after its H3 to the H3 of frame ``n + 1``. The container
 byte at payload position ``x`` has index ``(x - unit * pointer) mod size``. When a new AU-4 pointer moves the
-VC-4 after a TU-3's H1 and H2 and before its H3, that H3 never passes. The TU-3's change of that frame (new
-pointer, increment or decrement) then applies from its next H2, without the H3 byte or the stuff byte of a
-justification. Transmitter and receiver follow the same rule. When the move comes after the TU-3's H1 and
+VC-4 after a TU-3's H1 and H2 and before its H3, the TU-3's change of that frame (new pointer, increment or
+decrement) applies from its next H2, which may be that H2 brought again, without the H3 byte or the stuff byte
+of a justification. Transmitter and receiver follow the same rule. When the move comes after the TU-3's H1 and
 before its H2, an increment or decrement of that frame is not made. A new pointer of that frame is sent from
-the TU-3's next H1 as a normal pointer with the new value, and the payload follows it from the next H2.
+the TU-3's next H1 as a normal pointer with the new value, and the payload follows it from the next H2. A
+change is made once. An H2 or H3 that the new VC-4 brings again after the change makes none, so that H3
+carries no data and the byte after it does. Such an H2 carries a new pointer's value again, and is otherwise
+free.
 
 - Increment: the I bits are inverted in frame ``n``. The ``unit`` bytes after H3 in frame ``n`` carry no data
   (sent as zero), and the pointer is one higher from the byte after them.
