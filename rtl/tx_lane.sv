@@ -57,6 +57,7 @@ module tx_lane
   typedef struct packed {
     logic        sent;                            // the H2 of the action went out
     logic        due;                             // the action's offset move is still to come
+    logic        moved;                           // the last H3 made the move
     logic [1:0]  late;                            // action whose offset move was cut, moved at the next H2
     logic [14:0] prbs;                            // tributary PRBS, next bit in bit 14
     path_state_t path;
@@ -73,6 +74,8 @@ module tx_lane
     logic [1:0] position;                         // TU-3 or STS-1 of the group
     logic       sonet;
     logic [1:0] low_action;
+    logic       low_due;                          // an H3 here makes the move
+    logic       low_moved;                        // an increment's stuff byte here
   } stage_1_t;
 
   typedef struct packed {
@@ -80,6 +83,7 @@ module tx_lane
     logic [7:0] constant;
     logic       target_high;
     logic       update;                           // offset moves here: AU-4 or STS-1 H2, TU-3 H3
+    logic       stuff_place;                      // TU-3 byte after the H3
     logic       tributary_add;
     logic [3:0] row;
     logic [6:0] column;
@@ -94,6 +98,7 @@ module tx_lane
     logic       justification_row;
     logic       target_high;
     logic       update;
+    logic       stuff_place;
     logic [1:0] group;
     logic [1:0] position;
     logic       sonet;
@@ -267,7 +272,9 @@ module tx_lane
     s1_next.group = group_now;
     s1_next.position = column_phase;
     s1_next.sonet = sonet_now;
-    s1_next.low_action = low_head.sent ? low_head.path.action : ACTION_NONE;
+    s1_next.low_action = low_head.path.action;
+    s1_next.low_due = low_head.sent && low_head.due;
+    s1_next.low_moved = low_head.moved;
 
     if (overhead) begin
       if (row == 4'd0) begin
@@ -346,7 +353,7 @@ module tx_lane
           4'd1: s2_next.kind = KIND_H2;
           4'd2: begin
             h3 = 1'b1;
-            if (s1.low_action == ACTION_DECREMENT) begin
+            if (s1.low_action == ACTION_DECREMENT && s1.low_due) begin
               s2_next.kind = KIND_CONTAINER;
               s2_next.tributary_add = 1'b1;
               s2_next.row = '0;
@@ -356,12 +363,14 @@ module tx_lane
           default: begin
           end
         endcase
-      end else if (!(s1.row == 4'd2 && s1.column == 7'd2 && s1.low_action == ACTION_INCREMENT)) begin
+      end else if (!(s1.row == 4'd2 && s1.column == 7'd2 && s1.low_action == ACTION_INCREMENT
+                     && s1.low_moved)) begin
         s2_next.kind = KIND_CONTAINER;
         s2_next.tributary_add = 1'b1;
         s2_next.row = s1.row >= 4'd2 ? s1.row - 4'd2 : s1.row + 4'd7;
         s2_next.column = s1.column - 7'd2;
       end
+      s2_next.stuff_place = s1.row == 4'd2 && s1.column == 7'd2;
     end
 
     // AU-4 and STS-1 offsets move at H2, TU-3 offsets at H3, where the new pointer starts.
@@ -449,6 +458,7 @@ module tx_lane
     s3_next.justification_row = container_row == 4'd0 || container_row == 4'd3 || container_row == 4'd6;
     s3_next.target_high = s2.target_high;
     s3_next.update = s2.update;
+    s3_next.stuff_place = s2.stuff_place;
     s3_next.group = s2.group;
     s3_next.position = s2.position;
     s3_next.sonet = s2.sonet;
@@ -501,6 +511,7 @@ module tx_lane
   logic [6:0]   target_offset_column;
   logic [1:0]   target_action;
   logic         late_move;
+  logic         repeat_move;
   logic         update_now;
   logic [1:0]   offset_action;
   logic [1:0]   word_action;
@@ -540,12 +551,15 @@ module tx_lane
   assign target_offset_column = s3.target_high ? high_base.offset_column : low_base.path.offset_column;
   assign target_action = s3.target_high ? high_base.action : low_base.path.action;
 
-  // A new AU-4 pointer can move the VC-4 between a TU-3's H2 and its H3, so that the H3 is not sent. The
+  // A new AU-4 pointer can move the VC-4 between a TU-3's H2 and its H3, so that the H3 does not follow. The
   // action of that frame then moves the offset at the TU-3's next H2, without justification bytes, which is
-  // where the receiver applies it. A move between the H1 and the H2 leaves no pointer word, so an H3 that
-  // follows acts only after its H2, and an increment or decrement without its H2 is not made.
+  // where the receiver applies it. That H2 is either the same H2 brought again or the first one after the
+  // next H1. A move between the H1 and the H2 leaves no pointer word, so an H3 that follows acts only after
+  // its H2, and an increment or decrement without its H2 is not made. An H2 or H3 brought again after the
+  // move acts no more.
   assign late_move = s3.kind == KIND_H2 && !aligned && low_base.late != ACTION_NONE;
-  assign update_now = s3.update && (aligned || low_base.sent);
+  assign repeat_move = s3.kind == KIND_H2 && !aligned && low_base.sent && low_base.due;
+  assign update_now = s3.update && (aligned || (low_base.sent && low_base.due));
   assign offset_action = late_move ? low_base.late : target_action;
 
   // Pointer word NNNN SS IDIDIDIDID
@@ -640,9 +654,9 @@ module tx_lane
   // New field values, each with the condition under which the byte writes it
   assign write_action = s3.kind == KIND_H1;
   assign write_pointer = (s3.kind == KIND_H1 && decision_action_now == ACTION_NEW)
-                         || (s3.kind == KIND_H2
+                         || (s3.kind == KIND_H2 && (aligned || !low_base.sent)
                              && (target_action == ACTION_INCREMENT || target_action == ACTION_DECREMENT));
-  assign write_offset = (update_now && target_action != ACTION_NONE) || late_move;
+  assign write_offset = (update_now && target_action != ACTION_NONE) || late_move || repeat_move;
   assign new_pointer = (s3.kind == KIND_H1 ? decision_value_now : pointer_step)
                        ^ (aligned ? POINTER_ALIGNED : 10'd0);
   assign new_offset_row = offset_next_row ^ (aligned ? OFFSET_ALIGNED : 4'd0);
@@ -738,6 +752,7 @@ module tx_lane
       low_write.path.action = decision_action_now;
       low_write.due = decision_action_now != ACTION_NONE;
       low_write.sent = 1'b0;
+      low_write.moved = 1'b0;
       if (low_base.due && (low_base.sent || low_base.path.action == ACTION_NEW)) begin
         low_write.late = low_base.path.action;
       end
@@ -759,8 +774,14 @@ module tx_lane
       low_write.path.offset_row = new_offset_row;
       low_write.path.offset_column = offset_next_column;
     end
-    if (write_low && update_now) begin
+    if (write_low && (update_now || repeat_move)) begin
       low_write.due = 1'b0;
+    end
+    if (write_low && s3.update && !aligned) begin
+      low_write.moved = update_now;
+    end
+    if (write_low && s3.stuff_place) begin
+      low_write.moved = 1'b0;
     end
     if (write_low && late_move) begin
       low_write.late = ACTION_NONE;
@@ -804,6 +825,7 @@ module tx_lane
       low_write.path.action = '0;
       low_write.sent = 1'b0;
       low_write.due = 1'b0;
+      low_write.moved = 1'b0;
       low_write.late = '0;
       low_write.path.offset_row = '0;
       low_write.path.offset_column = '0;
