@@ -279,26 +279,25 @@ glitch_handoff:
 # check, the clock-cell drop, the stuck-at patterns with their replay, the bench in four states, the hand-off
 # package from its database, an XOR of the streams before and after the spare ECO by layer, the glitch
 # analysis, and the supply droop before and after the spare ECO with the die model in the package. Each own
-# check has its failing case. The spare check's runs first, since the reach rules stand open in
-# signoff/pending and their failure would stop it. make signoff_chip signs off the chip's own layout with its
-# configuration. The own checks run even when the sign-off run fails, and a target fails if
-# either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# check has its failing case. make signoff_chip signs off the chip's own layout with its configuration. The
+# own checks run even when the sign-off run fails, each failing case runs even when its check fails, and a
+# target fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 ECO2_MODES := func bist shift capture
 
 .PHONY: signoff signoff_chip signoff_layout
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff_layout LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
+	$(MAKE) --no-print-directory -k signoff_layout LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
 	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
-	$(MAKE) --no-print-directory spare_check_fails spare_check LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory decap_check decap_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory noise_check noise_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock_ir LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) || status=1; \
-	$(MAKE) --no-print-directory scan_test LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory bench_four_state || status=1; \
-	$(MAKE) --no-print-directory eco4_xor || status=1; \
-	$(MAKE) --no-print-directory glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory droop droop_fails droop_handoff LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
+	$(MAKE) --no-print-directory -k spare_check_fails spare_check LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k decap_check decap_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k noise_check noise_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k clock_ir LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) || status=1; \
+	$(MAKE) --no-print-directory -k scan_test LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k bench_four_state || status=1; \
+	$(MAKE) --no-print-directory -k eco4_xor || status=1; \
+	$(MAKE) --no-print-directory -k glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k droop droop_fails droop_handoff LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
 	  DROOP_BEFORE_DIR=$(ECO3_DIR) DROOP_AFTER_DIR=$(ECO4_DIR) || status=1; \
 	exit $$status
 
