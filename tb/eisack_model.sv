@@ -230,6 +230,8 @@ package eisack_model;
     bit [15:0] pointer_word[PATHS];
     longint h1_stamp[PATHS];     // caller's time of the word that carried H1
     bit h1_open[PATHS];          // an H1 has passed and its H2 not yet
+    bit h2_passed[PATHS];        // an H2 has passed since the last H1
+    int frame_action[PATHS];     // action that the pointer word of the path's frame carries
     longint h1_frame[PATHS];
     bit new_cut[PATHS];          // check role: a new pointer whose H2 was cut, expected from the next H1
     bit [1:0] new_cut_high[PATHS];
@@ -287,6 +289,7 @@ package eisack_model;
     path_event events[$];
     path_event decisions[$];     // every pointer of every path, in check role
     path_event cuts[$];          // H1 without its H2: the action in kind and the alignment that followed in value
+    path_event repeats[$];       // H2 sent again: the frame's action in kind, 1 in value where the change is made
     bit log_decisions = 0;
     bit keep_events = 1;
     bit check_spacing = 1;
@@ -323,6 +326,8 @@ package eisack_model;
       stuff_pending[p] = 0;
       cut_pending[p] = 0;
       h1_open[p] = 0;
+      h2_passed[p] = 0;
+      frame_action[p] = ACT_NONE;
       new_cut[p] = 0;
       path_frame[p] = 0;
       last_action_frame[p] = -100;
@@ -502,9 +507,10 @@ package eisack_model;
     endfunction
 
     // CUT CHANGES
-    // A new AU-4 pointer can move the VC-4 after a TU-3's H1 and H2 and before its H3, so that neither the H3
-    // nor position 0 of the TU-3 passes in that frame. The TU-3's change of that frame then applies from its
-    // next H2, without the H3 byte of a decrement or the stuff byte of an increment.
+    // A new AU-4 pointer can move the VC-4 after a TU-3's H1 and H2 and before its H3. The TU-3's change of that
+    // frame then applies from its next H2, without the H3 byte of a decrement or the stuff byte of an increment.
+    // That H2 is the same one sent again when the new VC-4 starts between the H1 and the H2, and otherwise the
+    // H2 after the next H1.
     // When the move comes between the H1 and the H2, the H1 is no pointer word. Its increment or decrement is
     // not made, and its new pointer goes out as a normal pointer from the next H1 and applies from the next H2.
     // The cut shows at the next H1, H3 or position 0 of the path, whichever passes first.
@@ -530,6 +536,8 @@ package eisack_model;
       h1_stamp[p] = stamp;
       h1_open[p] = 1;
       h1_frame[p] = frame_count;
+      h2_passed[p] = 0;
+      frame_action[p] = ACT_NONE;
       if (role == ROLE_BUILD) begin
         bit sonet_group = sonet[path_group(p)];
         bit [1:0] ss = path_size_bits(p, sonet_group);
@@ -543,6 +551,7 @@ package eisack_model;
         act[p] = request[p];
         act_value[p] = request_value[p];
         request[p] = ACT_NONE;
+        frame_action[p] = act[p];
         case (act[p])
           ACT_INC: pointer_word[p] = {4'b0110, ss, 10'(base) ^ I_BITS};
           ACT_DEC: pointer_word[p] = {4'b0110, ss, 10'(base) ^ D_BITS};
@@ -564,6 +573,8 @@ package eisack_model;
       last_pointer_path[byte_slot] = p;
       last_pointer_byte[byte_slot] = 2;
       h1_open[p] = 0;
+      if (h2_passed[p] && role != ROLE_RECEIVE) return repeated_h2(p, v);
+      h2_passed[p] = 1;
       if (role == ROLE_BUILD) begin
         if (cut_pending[p]) begin
           ptr[p] = cut_pointer[p];
@@ -599,6 +610,28 @@ package eisack_model;
       end
       if (role == ROLE_CHECK && v != 0) report($sformatf("H3 of path %0d is %02x without a decrement", p, v));
       return role == ROLE_BUILD ? 8'h00 : v;
+    endfunction
+
+    // H2 SENT AGAIN
+    // A new AU-4 pointer that starts the VC-4 again between a TU-3's H1 and H2 sends the H2 a second time, and
+    // the H3 after it. A change that the frame's H3 has not yet made is made at that H2, and no change is made
+    // after it, so the H3 that follows carries no data and the byte after it does. The H2 counts no frame of
+    // the path. It carries the low byte of the frame's pointer word again, which is free after an increment or
+    // a decrement.
+    function byte unsigned repeated_h2(int p, byte unsigned v);
+      bit made = cut_applies(p);
+      path_event e;
+      if (made) begin
+        ptr[p] = changed_pointer(p);
+        act[p] = ACT_NONE;
+        stuff_pending[p] = 0;
+      end
+      e = new(p, frame_action[p], int'(made), path_frame[p] - 1, word_count, stamp);
+      repeats.push_back(e);
+      if (role == ROLE_BUILD) return pointer_word[p][7:0];
+      if (frame_action[p] != ACT_INC && frame_action[p] != ACT_DEC && v != pointer_word[p][7:0])
+        report($sformatf("path %0d H2 %02x sent again, expected %02x", p, v, pointer_word[p][7:0]));
+      return v;
     endfunction
 
     // H1 without H2
@@ -697,6 +730,7 @@ package eisack_model;
       end
       act[p] = a;
       act_value[p] = w[9:0];
+      frame_action[p] = a;
       record_decision(p, a, a == ACT_NEW ? int'(w[9:0]) : ptr[p], path_frame[p], h1_stamp[p]);
       if (a != ACT_NONE) count_action(p, a, a == ACT_NEW ? int'(w[9:0]) : ptr[p], 1);
     endfunction
@@ -1750,6 +1784,87 @@ package eisack_model;
     return errors;
   endfunction
 
+  // The AU-4 of group 0 moves from 590 to 705 and sends the H2 and H3 of its TU-3 again after their changes,
+  // and the AU-4 of group 2 moves from 628 to 762 and sends the H2 of its TU-3 again before their H3. The three
+  // TU-3 of each group take a new pointer, an increment and a decrement in that frame, which the receiver
+  // takes as well, since they are confirmed in the frame before. A receiver takes the S bit by the C bits it
+  // saw last, which a VC-4 row sent again can leave from another row, so in the frame of the moves its counts
+  // may differ by the S bit and its PRBS is not checked.
+  function automatic int h2_repeat_check();
+    int errors = 0;
+    int late_errors = 0;
+    int path[6] = '{4, 5, 6, 10, 11, 12};
+    int action[6] = '{ACT_NEW, ACT_INC, ACT_DEC, ACT_DEC, ACT_NEW, ACT_INC};
+    int start[6] = '{0, 0, 700, 700, 0, 650};
+    int expected[6] = '{369, 1, 699, 699, 369, 651};
+    line_engine source = new(line_engine::ROLE_BUILD, "model source");
+    line_engine check = new(line_engine::ROLE_CHECK, "model check");
+    line_engine receive = new(line_engine::ROLE_RECEIVE, "model receive");
+    for (int p = 0; p < PATHS; p++) source.ptr[p] = 0;
+    source.ptr[0] = 590;
+    source.ptr[2] = 628;
+    for (int k = 0; k < 6; k++) source.ptr[path[k]] = start[k];
+    for (int p = 0; p < PATHS; p++) begin
+      check.ptr[p] = source.ptr[p];
+      receive.ptr[p] = source.ptr[p];
+      receive.accepted[p] = source.ptr[p];
+    end
+    for (int f = 0; f < 4; f++) begin
+      for (int w = 0; w < FRAME_WORDS; w++) begin
+        bit [15:0] word;
+        if (w == 0 && f == 2) begin
+          source.request[0] = ACT_NEW;
+          source.request_value[0] = 705;
+          source.request[2] = ACT_NEW;
+          source.request_value[2] = 762;
+          for (int k = 0; k < 6; k++) begin
+            source.request[path[k]] = action[k];
+            source.request_value[path[k]] = expected[k];
+          end
+        end
+        if (w == 0 && f == 3) late_errors = receive.prbs_errors();
+        word = source.build_word();
+        check.take_word(word);
+        receive.take_word(word);
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          int difference = receive.word_bits[t] - check.word_bits[t];
+          if ((f == 3 && difference != 0) || (f == 2 && (difference > 1 || difference < -1))) begin
+            if (errors < 10)
+              $display("BENCH FAIL model: tributary %0d count %0d against %0d around an H2 sent again", t,
+                       receive.word_bits[t], check.word_bits[t]);
+            errors++;
+          end
+        end
+      end
+    end
+    late_errors = receive.prbs_errors() - late_errors;
+    if (check.errors + check.prbs_errors() + late_errors != 0) begin
+      $display("BENCH FAIL model: %0d line and %0d and %0d PRBS errors around an H2 sent again", check.errors,
+               check.prbs_errors(), late_errors);
+      errors++;
+    end
+    for (int k = 0; k < 6; k++) begin
+      int p = path[k];
+      int made = k < 3 ? 0 : 1;
+      int found = 0;
+      foreach (check.repeats[c]) begin
+        path_event e = check.repeats[c];
+        if (e.path == p && e.kind == action[k] && e.value == made) found++;
+      end
+      foreach (source.repeats[c]) begin
+        path_event e = source.repeats[c];
+        if (e.path == p && e.kind == action[k] && e.value == made) found++;
+      end
+      if (found != 2 || source.ptr[p] != expected[k] || check.ptr[p] != expected[k] ||
+          receive.ptr[p] != expected[k] || receive.accepted[p] != expected[k]) begin
+        $display("BENCH FAIL model: TU-3 %0d at %0d, %0d and %0d after its %s with its H2 sent again (%0d seen)", p,
+                 source.ptr[p], check.ptr[p], receive.ptr[p], action_name(action[k]), found);
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
   function automatic int self_check();
     int errors = 0;
     byte unsigned expected[8] = '{8'hFE, 8'h04, 8'h18, 8'h51, 8'hE4, 8'h59, 8'hD4, 8'hFA};
@@ -1844,6 +1959,7 @@ package eisack_model;
       end
     end
     errors += h2_cut_check();
+    errors += h2_repeat_check();
     return errors;
   endfunction
 
