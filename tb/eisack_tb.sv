@@ -2320,6 +2320,7 @@ module eisack_tb;
   function automatic string change_name(int a);
     if (a == ACT_INC) return "increment";
     if (a == ACT_DEC) return "decrement";
+    if (a == ACT_NONE) return "no change";
     return "new pointer";
   endfunction
 
@@ -2482,7 +2483,11 @@ module eisack_tb;
   // ahead of the AU-4's H1, and their H2 in row 3 after it. In frame 6 new AU-4 pointers cut those H2 after an
   // increment, a decrement and a new pointer in each group, and bring the H1 again in the same frame (288), the
   // H3 without the H2 (628), or the next H1 in the next frame (560). Each TU-3 position takes each action once.
-  // The transmit check follows every byte of the nine TU-3 at the pointers that their words carry.
+  // In frame 10 new AU-4 pointers start the VC-4 of groups 0 and 2 again between the H1 and the H2 of their
+  // TU-3, which sends the H2 a second time. Group 0 goes from 590 to 705, and its TU-3 send the H2 and H3 again
+  // after a complete change. Group 2 goes from 628 to 762, and its TU-3 send the H2 again before the H3. The
+  // three TU-3 of each group take a new pointer, an increment and a decrement there.
+  // The transmit check follows every byte of the TU-3 at the pointers that their words carry.
   int h2_cut_from[3] = '{714, 728, 750};
   int h2_cut_to[3] = '{288, 628, 560};
   int h2_cut_alignment[3] = '{CUT_SAME_FRAME, CUT_AT_H3, CUT_NEXT_FRAME};
@@ -2490,6 +2495,12 @@ module eisack_tb;
   int h2_cut_pointer[9] = '{515, 108, 300, 700, 82, 650, 253, 400, 764};
   int h2_cut_increments[3] = '{7, 12, 14};
   bit [15:0] h2_cut_decrements = 16'h8500;    // paths 8, 10 and 15
+  int h2_repeat_from = 590;                   // group 0, from frame 1
+  int h2_repeat_to[2] = '{705, 762};          // groups 0 and 2
+  int h2_repeat_path[6] = '{4, 5, 6, 10, 11, 12};
+  int h2_repeat_action[6] = '{ACT_NEW, ACT_INC, ACT_DEC, ACT_DEC, ACT_NEW, ACT_INC};
+  int h2_repeat_value = 369;
+  int h2_repeat_decrement_from = 700;         // TU-3 6
 
   function automatic string alignment_name(int alignment);
     if (alignment == CUT_SAME_FRAME) return "its H1 again in the same frame";
@@ -2497,32 +2508,59 @@ module eisack_tb;
     return "its next H1 in the next frame";
   endfunction
 
+  function automatic int stepped_pointer(int value, int a);
+    if (a == ACT_INC) return value == 764 ? 0 : value + 1;
+    if (a == ACT_DEC) return value == 0 ? 764 : value - 1;
+    if (a == ACT_NEW) return h2_repeat_value;
+    return value;
+  endfunction
+
+  // Writes an offset under the limit that makes path p request a decrement near cycle at.
+  task automatic write_offset_for(int p, longint at);
+    longint rate = (64'sd2147483647 - longint'(predictor.accumulator[p].value)) / (at - cycle - WRITE_DELAY - 200);
+    write_offset(p, int'(rate + 1));
+  endtask
+
   task automatic run_h2_cuts();
     bit [31:0] data;
     bit [2:0] moved = 0;
+    bit [15:0] repeat_increments = 0;
     longint frame0;
     longint cut_frame;
+    longint repeat_frame;
     int expected[9];
+    int repeat_planned[6];
+    int repeat_expected[6];
+    int prbs_before[6];
     int line_errors_before;
+    int chosen = -1;
 
-    watchdog_cycles = 130_000;
+    watchdog_cycles = 190_000;
     source_mode = SOURCE_LOOP;
     bit_offset = 5;
     predict_on = 1;
     spi.stretch = 1;
+    void'($value$plusargs("repeat_path=%d", chosen));
+    for (int k = 0; k < 6; k++)
+      repeat_planned[k] = chosen < 0 || chosen == h2_repeat_path[k] ? h2_repeat_action[k] : ACT_NONE;
     chip_reset(16);
 
     // FRAMES 0 TO 2
-    // The receiver is first in frame in frame 1, where the AU-4 move with new data flags. That move sends the H2
-    // and H3 of their TU-3 a second time, and the transmitter would repeat a TU-3 change of that frame there, so
-    // the TU-3 pointers are set in frame 2.
+    // The receiver is first in frame in frame 1, where the AU-4 move with new data flags. The moves of groups 1
+    // to 3 send the H2 and H3 of their TU-3 a second time. The receiver reads a TU-3 pointer only through an
+    // AU-4 whose pointer it has received as a normal pointer, which is from frame 2 on, so the TU-3 pointers
+    // are set in frame 2. TU-3 6 goes to 700, so that its decrement in frame 10 puts information bytes into
+    // its H3.
     frame0 = tx_frame_starts.size() > 0 ? tx_frame_starts[0] : cycle;
     cut_frame = frame0 + 6 * FRAME_CYCLES;
+    repeat_frame = frame0 + 10 * FRAME_CYCLES;
     wait_until(frame0 + 5400);
     for (int g = 1; g < 4; g++) write_pointer(g, h2_cut_from[g - 1]);
+    write_pointer(0, h2_repeat_from);
     wait_in_frame(FRAME_CYCLES, "loop");
     wait_until(frame0 + FRAME_CYCLES + 5400);
     for (int k = 0; k < 9; k++) write_pointer(7 + k, h2_cut_pointer[k]);
+    write_pointer(6, h2_repeat_decrement_from);
 
     // The pointers of TU-3 10 and 12 put information bytes into the H3 of a decrement and the stuff byte of an
     // increment. A new value differs from the old one in two I and two D bits, so the receiver takes it for
@@ -2560,6 +2598,13 @@ module eisack_tb;
                      cycle));
 
     // FRAMES 6 AND 7
+    // The increments of the cuts stop once they are taken. The decrements of frame 10 come from offsets below
+    // the limit, which reach their request late in frame 9.
+    wait_until(cut_frame + 8000);
+    for (int k = 0; k < 3; k++) write_offset(h2_cut_increments[k], 0);
+    for (int k = 0; k < 6; k++)
+      if (repeat_planned[k] == ACT_DEC) write_offset_for(h2_repeat_path[k], repeat_frame - 3000);
+
     // Each TU-3 is followed for a row past its next H2, which comes in row 2 of frame 7 at the latest.
     wait_until(cut_frame + FRAME_CYCLES + 6000);
     foreach (tx_check.events[k]) begin
@@ -2598,6 +2643,90 @@ module eisack_tb;
       reg_read(TX_POINTER + 16'(p), data);
       if (data[9:0] != tx_check.ptr[p])
         fail($sformatf("TX_POINTER[%0d] reads %0d, the line carries %0d", p, data[9:0], tx_check.ptr[p]));
+      check_tx_events(p);
+      check_path(p, 0);
+    end
+    check_events_since_baseline();
+    check_dropped();
+
+    // FRAME 8
+    // The low engine starts again after row 3 with an increment at wait 2, which it raises at the start of
+    // frame 10.
+    wait_until(frame0 + 8 * FRAME_CYCLES + 5400);
+    event_paths = 16'h1C75;
+    events_baseline();
+    for (int k = 0; k < 6; k++) if (repeat_planned[k] == ACT_INC) repeat_increments[h2_repeat_path[k]] = 1;
+    stop_engine(1);
+    write_entry(1, 0, entry_word(ACT_INC, 2, 0));
+    start_engine(1, 0, 1, repeat_increments);
+
+    // FRAME 9
+    // The AU-4 pointers and the TU-3 new pointers go out after the AU-4's H1 in row 3.
+    wait_until(frame0 + 9 * FRAME_CYCLES + 5400);
+    for (int k = 0; k < 6; k++) begin
+      int p = h2_repeat_path[k];
+      if (repeat_planned[k] == ACT_NEW) write_pointer(p, h2_repeat_value);
+      repeat_expected[k] = stepped_pointer(tx_check.ptr[p], repeat_planned[k]);
+      prbs_before[k] = tx_check.prbs_check[p - 4].errors;
+    end
+    write_pointer(0, h2_repeat_to[0]);
+    write_pointer(2, h2_repeat_to[1]);
+    line_errors_before = tx_check.errors;
+    if (cycle > repeat_frame - 200) fail($sformatf("the writes of frame 9 ran until cycle %0d", cycle));
+
+    // FRAMES 10 AND 11
+    // The check follows the TU-3 for a row past their H2 of frame 11, which comes in row 3.
+    wait_until(repeat_frame + FRAME_CYCLES + 8000);
+    moved = 0;
+    foreach (tx_check.events[k]) begin
+      path_event e = tx_check.events[k];
+      if (e.stamp < repeat_frame || e.stamp >= repeat_frame + FRAME_CYCLES || e.kind != ACT_NEW) continue;
+      if (e.path == 0 && e.value == h2_repeat_to[0]) moved[0] = 1;
+      if (e.path == 2 && e.value == h2_repeat_to[1]) moved[2] = 1;
+    end
+    if (moved != 3'b101) fail($sformatf("the AU-4 of groups 0 and 2 did not both move in frame 10 (%03b)", moved));
+    for (int k = 0; k < 6; k++) begin
+      int p = h2_repeat_path[k];
+      int a = repeat_planned[k];
+      bit before_h3 = path_group(p) == 2 && a != ACT_NONE;
+      string place = before_h3 ? "before the H3 of" : "after";
+      int changes = 0;
+      int repeats = 0;
+      bit planned = 0;
+      bit [15:0] normal_word = {4'b0110, 2'b10, 10'(repeat_expected[k])};
+      foreach (tx_check.events[c]) begin
+        path_event e = tx_check.events[c];
+        if (e.path != p || e.stamp < repeat_frame || e.stamp >= repeat_frame + 2 * FRAME_CYCLES) continue;
+        changes++;
+        if (e.kind == a) planned = 1;
+      end
+      if (changes != (a != ACT_NONE) || (a != ACT_NONE && !planned))
+        fail($sformatf("TU-3 %0d made %0d changes in frames 10 and 11 with %s planned", p, changes, change_name(a)));
+      planned = 0;
+      foreach (tx_check.repeats[c]) begin
+        path_event e = tx_check.repeats[c];
+        if (e.path != p || e.stamp < repeat_frame || e.stamp >= repeat_frame + FRAME_CYCLES) continue;
+        repeats++;
+        if (e.kind == a && e.value == before_h3) planned = 1;
+      end
+      if (repeats != 1 || !planned)
+        fail($sformatf("TU-3 %0d sent its H2 again %0d times in frame 10, not once %s its %s", p, repeats, place,
+                       change_name(a)));
+      if (tx_check.prbs_check[p - 4].errors != prbs_before[k] || tx_check.ptr[p] != repeat_expected[k] ||
+          tx_check.pointer_word[p] != normal_word)
+        fail({$sformatf("TU-3 %0d carries pointer %0d for %0d with %0d PRBS errors and sends %04x in frame 11 ", p,
+                        tx_check.ptr[p], repeat_expected[k], tx_check.prbs_check[p - 4].errors - prbs_before[k],
+                        tx_check.pointer_word[p]),
+              $sformatf("after its H2 came again %s its %s", place, change_name(a))});
+      reg_read(TX_POINTER + 16'(p), data);
+      if (data[9:0] != repeat_expected[k])
+        fail($sformatf("TX_POINTER[%0d] reads %0d after %s to %0d", p, data[9:0], change_name(a),
+                       repeat_expected[k]));
+    end
+    if (tx_check.errors != line_errors_before)
+      fail($sformatf("%0d transmit line errors from frame 10 on", tx_check.errors - line_errors_before));
+    for (int p = 0; p < PATHS; p++) begin
+      if (!event_paths[p]) continue;
       check_tx_events(p);
       check_path(p, 0);
     end
