@@ -231,8 +231,8 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - ``make spare_check`` and its failing case
      - the rules cannot be met with the count that the utilization allows (a greedy cover takes 60 on the
        layout of 1.5 and 69 on that of 1.7); the ECO places each cluster where it reaches the largest share
-       still out of reach, leaving 705 of 2,951 registers beyond 150 um and 8,581 of 63,978 logic cells
-       beyond 300 um with the 19 clusters of release 1.7 (run R), listed in ``signoff/pending``
+       still out of reach, leaving 1,623 of 2,951 registers beyond 150 um and 23,179 of 63,369 logic
+       cells beyond 300 um with the 9 clusters of release 1.8 (run S), listed in ``signoff/pending``
    * - E3
      - The ``[frozen]`` ``layers`` key compares nothing below Metal1, so a "metal-only" ECO that resized a cell
        would pass under it.
@@ -246,4 +246,5 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - minor
      - The count is the headroom below 56.5% less a reserve of 400 um2, divided by a cluster's 243 um2.
      - placement group and utilization goal of ``signoff/eisack_eco4.toml``
-     - 34 clusters on the layout of 1.4 (release 1.5), 14 on that of 1.6 (run Q), 19 on that of 1.7 (run R)
+     - 34 clusters on the layout of 1.4 (release 1.5), 14 on that of 1.6 (run Q), 19 on that of 1.7 (run R),
+       9 on that of 1.8 (run S)

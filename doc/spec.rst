@@ -495,17 +495,17 @@ Every stage of the flow times the ``func``, ``bist`` and ``shift`` modes at the 
 together, and every repair works on all six at once. Setup is repaired to zero slack and hold to a margin of
 100 ps, after the clock tree, on the global routes, and once more on the extracted wires of the routed chip
 in an ECO stage. The last repair is needed because detailed routing takes the fast-corner hold below the
-margin (+54 ps on the layout of release 1.7). Hold repair pads only the ends below the margin. The margin is
+margin (+57 ps on the layout of release 1.8). Hold repair pads only the ends below the margin. The margin is
 itself the allowance for wires and coupling, and padding the ends that meet it narrowly as well took 0.6% of
-the core on the layout of 1.6. On the layout of 1.7 the ECO stage adds 28 hold buffers.
+the core on the layout of 1.6. On the layout of 1.8 the ECO stage adds 33 hold buffers.
 
 The flow does not time ``capture``, which was added in release 1.2 as an ECO on the routed database of release
 1.1. The capture ECO puts one hold cell ahead of each capture end below 0.13 ns of hold at the fast corner,
 made slower step by step until the end meets that margin, and leaves every other path as it was. Its margin
 is above the flow's, because sign-off read the paths from the trees behind the clock multiplexers into their
-synchronizers 15 ps below the ECO's timer. On the layout of release 1.7 it adds 288 cells (283
-``sg13g2_buf_1`` and 5 ``sg13g2_dlygate4sd1_1``), 210 of them ahead of scan data inputs, 74 ahead of SRAM
-inputs and 4 ahead of data inputs.
+synchronizers 15 ps below the ECO's timer. On the layout of release 1.8 it adds 195 cells (193
+``sg13g2_buf_1`` and 2 ``sg13g2_dlygate4sd1_1``), 132 of them ahead of scan data inputs, 51 ahead of SRAM
+inputs and 12 ahead of data inputs.
 
 Coupling noise at the resets and test controls
 ----------------------------------------------
@@ -767,9 +767,10 @@ most, so the noise ECO strengthens the drivers:
 - the first buffer behind each pad becomes ``buf_4``.
 
 Each cell keeps its place where the fill beside it makes room, and keeps its size otherwise. Only the trunk
-buffers of the ``clk`` reset tree may move, along their rows by up to 60 sites (28.8 um). On the layout of
-release 1.7 none of them moved, and two keep ``buf_8`` for want of room, on nets that the estimate flags
-(``signoff/pending``). The figures of each run are in the ECO's record in ``runs/``.
+buffers of the ``clk`` reset tree may move, to the nearest free place within 60 sites (28.8 um) along their
+rows and four rows (15.1 um) up or down, taking the orientation of the row. On the layout of release 1.8 the
+three trunk buffers become ``buf_16`` and one of them moves by 14.4 um along its row. The figures of each run
+are in the ECO's record in ``runs/``.
 
 Port budgets
 ------------
@@ -1289,7 +1290,7 @@ tie nets. No logic cell moves, and no RTL, constraint or logic cell changes.
 The count follows from the utilization. The spares may raise the routed utilization to 56.5%, where it still
 reads 56%, less a reserve of 400 um2 for the antenna diodes that routing their ties may add. Logic cells and
 SRAMs count, decaps and fill do not. On the layout of release 1.4 that allowed 34 clusters. On the layout of
-release 1.7, at 56.333% before the spares, it allows 19 clusters (266 cells).
+release 1.8, at 56.416% before the spares, it allows 9 clusters (126 cells).
 
 .. list-table:: One cluster, 14 cells and 243 um2
    :header-rows: 1
@@ -1333,7 +1334,7 @@ ECO therefore places each cluster where it reaches the largest share of the regi
 the largest share of the logic cells still out of reach. ``make spare_check`` measures the result on the final
 database, and the miss stands in ``signoff/pending``.
 
-.. list-table:: Worst distance to the nearest of the 19 cluster centres, by unit (release 1.7, run R)
+.. list-table:: Worst distance to the nearest of the 9 cluster centres, by unit (release 1.8, run S)
    :header-rows: 1
 
    * - unit
@@ -1342,30 +1343,30 @@ database, and the miss stands in ``signoff/pending``.
      - any cell, um
    * - receive units
      - 2,240
-     - 406.6
-     - 193.4 (other than those registers)
+     - 484.5
+     - 328.7 (other than those registers)
    * - offset accumulators
      - 867
-     - 340.2
-     - 376.2
+     - 383.1
+     - 432.5
    * - channels 0 to 5, each
      - 957
-     - 176.1 to 376.2
-     - 297.9 to 556.3
+     - 306.5 to 537.1
+     - 427.2 to 819.3
    * - transmit units
-     - 2,070
+     - 2,086
      - \-
-     - 838.3
+     - 815.9
    * - host, BIST and resets
      - 465
      - \-
-     - 544.7
+     - 598.8
    * - gates and buffers without a unit name
-     - 52,594
+     - 51,969
      - \-
-     - 859.0
+     - 832.6
 
-In all, 705 of the 2,951 registers lie beyond 150 um (the furthest 406.6 um) and 8,581 of the 63,978 logic
+In all, 1,623 of the 2,951 registers lie beyond 150 um (the furthest 537.1 um) and 23,179 of the 63,369 logic
 cells beyond 300 um.
 
 Metal-only ECO
