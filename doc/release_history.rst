@@ -1,15 +1,16 @@
 Release history
 ===============
 
-Eisack-PJA has had eight releases, 1.0 to 1.7. Releases 1.1, 1.2, 1.4 and 1.5 each change the routed database of an
-earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Releases 1.6
-and 1.7 mend functional faults in the RTL and lay the chip out again from synthesis, with every ECO of the
+Eisack-PJA has had nine releases, 1.0 to 1.8. Releases 1.1, 1.2, 1.4 and 1.5 each change the routed database of an
+earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Releases 1.6,
+1.7 and 1.8 mend functional faults in the RTL and lay the chip out again from synthesis, with every ECO of the
 chain run again on the new database. Each release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout. We name the releases by commit, since the repository keeps no tags.
 
 An earlier release is rebuilt and signed off at its own commit. The targets ``make signoff_eco3``,
 ``signoff_eco2`` and ``signoff_eco1``, which sign off the layouts of releases 1.4, 1.3 and 1.1, and ``make
-signoff`` of release 1.5, run at commit ``2f97983``, and ``make signoff`` of release 1.6 at commit ``3f4ca2b``.
+signoff`` of release 1.5, run at commit ``2f97983``, ``make signoff`` of release 1.6 at commit ``3f4ca2b``,
+and that of release 1.7, whose noise ECO moves trunk buffers along their rows alone, at commit ``c15c923``.
 From release 1.6 on, the chain of ECOs is built from the present RTL, so its intermediate layouts are no
 longer those of the earlier releases.
 
@@ -23,6 +24,13 @@ longer those of the earlier releases.
      - sign-off configuration
      - record
      - change
+   * - 1.8
+     - ``beffe62``
+     - S
+     - ``signoff/eisack_eco4.toml``
+     - ``runs/2026-12-24_release_1_8.rst``
+     - a TU-3 change whose H2 and H3 a new AU-4 pointer sends again is made once, trunk buffers of the noise ECO
+       may change rows, new layout with 9 spare clusters
    * - 1.7
      - ``c15c923``
      - R
@@ -76,6 +84,18 @@ longer those of the earlier releases.
 The figures of the current release are in the targets table of the README. The run table is
 ``runs/README.rst``.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit ``beffe62``. It mends the transmitter for a TU-3 H2 and H3 that a new AU-4 pointer sends
+again without the H1, where an increment or decrement was made twice and a change whose H3 followed a repeated
+H2 was made at the H3, with cases of ``h2_cuts`` that fail on the RTL of 1.7. The noise ECO may move a ``clk``
+reset trunk buffer by up to four rows. On a build of release 1.7 that cleared the two nets that the router's
+estimate flagged there. The chip is laid out again from synthesis, and the utilization bound allows 9 spare clusters on
+this layout. Release run S printed ``SIGNOFF PASS`` at 56.487% (``runs/2026-12-24_release_1_8.rst``). Release
+1.8 is not signed off, because the spare check fails on the reach rules. The README gives its figures and its
+weaknesses.
+
 Release 1.7
 -----------
 
@@ -84,8 +104,9 @@ AU-4 pointer cuts, which moved the payload without the pointer, with the bench r
 the RTL of 1.6. The chip is laid out again from synthesis with the scripts of 1.6, and the utilization bound
 allows 19 spare clusters on this layout. Release run R printed ``SIGNOFF PASS`` at 56.482%
 (``runs/2026-12-24_release_1_7.rst``). Release 1.7 is not signed off, because the spare check fails on the
-reach rules and the noise check on two nets of the ``clk`` reset tree. The README gives its figures and its
-weaknesses.
+reach rules and the noise check on two nets of the ``clk`` reset tree. Its weaknesses are those that the
+README lists for release 1.8, with run R's figures, the noise check's miss, and the transmitter's handling of
+a TU-3 H2 and H3 that a new AU-4 pointer sends again, which release 1.8 mends.
 
 Release 1.6
 -----------

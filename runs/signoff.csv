@@ -75,17 +75,17 @@ eisack_eco4,bench_capture_all_ns,1.24409e+06
 eisack_eco4,bench_cycles,94694
 eisack_eco4,bench_rx_cycles_per_word,3
 eisack_eco4,bench_tx_cycles_per_word,3
-eisack_eco4,cell_area_um2,1.17379e+06
+eisack_eco4,cell_area_um2,1.17393e+06
 eisack_eco4,core_area_um2,3.10024e+06
 eisack_eco4,die_area_um2,6.19077e+06
 eisack_eco4,excepted_endpoints,872
 eisack_eco4,exceptions,18
-eisack_eco4,hold_slack_ns,0.080851
+eisack_eco4,hold_slack_ns,0.088678
 eisack_eco4,max_delays_ns,8.5734
 eisack_eco4,multicycles,4
 eisack_eco4,period_ns,8.5734
-eisack_eco4,power_mw,59.8724
-eisack_eco4,setup_slack_ns,0.67092
-eisack_eco4,synth_cells,53692
-eisack_eco4,timed_endpoints,98154
-eisack_eco4,wire_length_um,3.33264e+06
+eisack_eco4,power_mw,60.6622
+eisack_eco4,setup_slack_ns,0.386565
+eisack_eco4,synth_cells,53750
+eisack_eco4,timed_endpoints,98298
+eisack_eco4,wire_length_um,3.31411e+06
