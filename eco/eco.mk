@@ -178,3 +178,48 @@ eco4_xor: $(ECO3_DIR)/$(DESIGN_NAME).gds $(ECO4_DIR)/$(DESIGN_NAME).gds scripts/
 	$(LAYOUT_EDITOR_RUN) -r scripts/gds_xor.py -rd first=$(ECO3_DIR)/$(DESIGN_NAME).gds \
 	  -rd second=$(ECO4_DIR)/$(DESIGN_NAME).gds -rd threads=4 -rd report=$(ECO4_DIR)/xor.txt 2>&1 | tee $(LOG_DIR)/eco4_xor.log
 	test -s $(ECO4_DIR)/xor.txt
+
+# RING ECO
+# The ECO on the spare ECO's routed database moves the inner TopMetal2 line on the north and south sides of
+# the core ring to the kit's recommended spacing from the outer one. Its results stand in a folder of their own.
+ECO5_NAME := eisack_eco5
+ECO5_DIR := build/$(ECO5_NAME)
+ECO5_FILES := $(ECO5_DIR)/final.odb $(ECO5_DIR)/final.def $(ECO5_DIR)/final.v $(ECO5_DIR)/final.spef
+
+.PHONY: eco_ring
+eco_ring: $(ECO5_DIR)/final.odb
+
+$(ECO5_DIR)/ring.stamp: $(ECO4_DIR)/final.odb eco/ring.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(ECO5_FILES) &: $(ECO5_DIR)/ring.stamp
+	START_DIR=$(ECO4_DIR) ECO_DIR=$(ECO5_DIR) $(PNR_RUN) eco/ring.tcl 2>&1 | tee $(LOG_DIR)/eco_ring.log
+
+# Between the streams of releases 1.8 and 1.9
+.PHONY: eco5_xor
+eco5_xor: $(ECO4_DIR)/$(DESIGN_NAME).gds $(ECO5_DIR)/$(DESIGN_NAME).gds scripts/gds_xor.py
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT_EDITOR_RUN) -r scripts/gds_xor.py -rd first=$(ECO4_DIR)/$(DESIGN_NAME).gds \
+	  -rd second=$(ECO5_DIR)/$(DESIGN_NAME).gds -rd threads=4 -rd report=$(ECO5_DIR)/xor.txt 2>&1 | tee $(LOG_DIR)/eco5_xor.log
+	test -s $(ECO5_DIR)/xor.txt
+
+# TOPMETAL2 BESIDE WIDE LINES
+# The kit's recommended rule TM2.bR on a layout's stream, which the kit's deck does not report. The failing
+# case is the spare ECO's stream, where the core ring's two lines stand 3.0 um apart on the north and south
+# sides.
+.PHONY: wide_space wide_space_fails
+wide_space: $(LAYOUT_DIR)/$(DESIGN_NAME).gds scripts/wide_space.py
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT_EDITOR_RUN) -r scripts/wide_space.py -rd input=$< -rd report=$(LAYOUT_DIR)/wide_space.tsv 2>&1 | \
+	  tee $(LOG_DIR)/wide_space.log
+	grep -q "^WIDE SPACE PASS" $(LOG_DIR)/wide_space.log
+
+wide_space_fails: $(ECO4_DIR)/$(DESIGN_NAME).gds scripts/wide_space.py
+	@mkdir -p $(LOG_DIR)
+	! $(LAYOUT_EDITOR_RUN) -r scripts/wide_space.py -rd input=$< -rd report=$(ECO4_DIR)/wide_space.tsv \
+	  > $(LOG_DIR)/wide_space_fails.log 2>&1
+	cat $(LOG_DIR)/wide_space_fails.log
+	grep -qx "TM2.bR at (1121.76, 345.38): 3.000 um over 1556.5 um beside a wide line" $(LOG_DIR)/wide_space_fails.log
+	grep -qx "TM2.bR at (1121.76, 2414.02): 3.000 um over 1556.5 um beside a wide line" $(LOG_DIR)/wide_space_fails.log
+	grep -qx "WIDE SPACE FAIL: 2 spaces under 5.0 um beside a TopMetal2 line wider than 5.0 um" \
+	  $(LOG_DIR)/wide_space_fails.log
