@@ -274,31 +274,33 @@ glitch_handoff:
 
 # SIGN-OFF
 # make signoff builds the chip from a clean checkout to GDS, applies the noise ECO, the scan capture ECO, the
-# decap ECO and the spare ECO, and signs off the spare ECO's layout: the sign-off run of its configuration,
-# the project's own checks on its layout, the spare check, the decaps' rails and Metal1 spacing, the noise
-# check, the clock-cell drop, the stuck-at patterns with their replay, the bench in four states, the hand-off
-# package from its database, an XOR of the streams before and after the spare ECO by layer, the glitch
-# analysis, and the supply droop before and after the spare ECO with the die model in the package. Each own
-# check has its failing case. make signoff_chip signs off the chip's own layout with its configuration. The
-# own checks run even when the sign-off run fails, each failing case runs even when its check fails, and a
-# target fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# decap ECO, the spare ECO and the ring ECO, and signs off the ring ECO's layout: the sign-off run of its
+# configuration, the project's own checks on its layout, the spare check, the decaps' rails and Metal1
+# spacing, the noise check, the TopMetal2 space beside wide lines, the clock-cell drop, the stuck-at patterns
+# with their replay, the bench in four states, the hand-off package from its database, an XOR of the streams
+# before and after the ring ECO by layer, the glitch analysis, and the supply droop before and after the ring
+# ECO with the die model in the package. Each own check has its failing case. make signoff_chip signs off the
+# chip's own layout with its configuration. The own checks run even when the sign-off run fails, each failing
+# case runs even when its check fails, and a target fails if either did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 ECO2_MODES := func bist shift capture
 
 .PHONY: signoff signoff_chip signoff_layout
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff_layout LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
+	$(MAKE) --no-print-directory -k signoff_layout LAYOUT_DIR=$(ECO5_DIR) SIGNOFF_NAME=$(ECO5_NAME) \
 	  MODE_NAMES="$(ECO2_MODES)" || status=1; \
-	$(MAKE) --no-print-directory -k spare_check_fails spare_check LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k decap_check decap_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k noise_check noise_check_fails LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k clock_ir LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) || status=1; \
-	$(MAKE) --no-print-directory -k scan_test LAYOUT_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k spare_check_fails spare_check LAYOUT_DIR=$(ECO5_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k decap_check decap_check_fails LAYOUT_DIR=$(ECO5_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k noise_check noise_check_fails LAYOUT_DIR=$(ECO5_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k wide_space wide_space_fails LAYOUT_DIR=$(ECO5_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k clock_ir LAYOUT_DIR=$(ECO5_DIR) SIGNOFF_NAME=$(ECO5_NAME) || status=1; \
+	$(MAKE) --no-print-directory -k scan_test LAYOUT_DIR=$(ECO5_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k bench_four_state || status=1; \
-	$(MAKE) --no-print-directory -k eco4_xor || status=1; \
-	$(MAKE) --no-print-directory -k glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO4_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k droop droop_fails droop_handoff LAYOUT_DIR=$(ECO4_DIR) SIGNOFF_NAME=$(ECO4_NAME) \
-	  DROOP_BEFORE_DIR=$(ECO3_DIR) DROOP_AFTER_DIR=$(ECO4_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k eco5_xor || status=1; \
+	$(MAKE) --no-print-directory -k glitch glitch_fails glitch_handoff LAYOUT_DIR=$(ECO5_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k droop droop_fails droop_handoff LAYOUT_DIR=$(ECO5_DIR) SIGNOFF_NAME=$(ECO5_NAME) \
+	  DROOP_BEFORE_DIR=$(ECO4_DIR) DROOP_AFTER_DIR=$(ECO5_DIR) || status=1; \
 	exit $$status
 
 signoff_chip: signoff_layout
