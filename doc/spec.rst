@@ -914,6 +914,10 @@ Power grid and IR budget
   south sides. TopMetal2 stubs join it to the supply rails of the pad ring on the west and east sides only, 20
   or 21 a side for each net. The five VDD and five VSS pads feed those rails, so the north and south pads
   reach the core ring through the pad ring.
+- The ring's VDD line is outside, and VSS inside. The two lines stand 3.0 um apart on TopMetal1 and 5.0 um
+  apart on TopMetal2, because the kit's rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider than 5 um
+  where two lines run side by side for more than 50 um. The flow draws the ring 3.0 um apart all round, and
+  the ring ECO moves the inner TopMetal2 lines 2.0 um toward the core.
 - Metal1 follow-pin rails of 0.44 um feed the cells. TopMetal1 vertical and TopMetal2 horizontal straps of
   6 um on an 80.64 um pitch carry the current over the core, and a via stack from Metal1 to TopMetal1 stands
   wherever a TopMetal1 strap crosses a rail of its net. The TopMetal1 straps end on the north and south sides
@@ -1392,3 +1396,24 @@ Cont) as it was. The ``layers`` key compares wires, vias and fill on the layers 
 holds none below Metal1, so it can hold only routing layers that the change must leave alone. ``logic`` is
 not kept, because a metal-only change alters the netlist, and the change is proved against its RTL by the
 ``equiv`` and ``rtl`` checks instead.
+
+Ring ECO
+~~~~~~~~
+
+The ring ECO (``eco/ring.tcl``, ``make eco_ring``) runs on the spare ECO's routed database. On the north and
+south sides it finds the two TopMetal2 lines of the ring, measures their space, and moves the inner line
+toward the core by what is missing to 5.0 um, together with the TopVia2 vias on it (19 strap ends and the
+two corners on each side). The TopMetal1 ring and straps reach across the new place, so no TopMetal1 shape
+changes, and the inner line keeps 2.0 um from the core's edge. The ECO then checks that each supply's grid is
+in one piece.
+
+Its configuration's ``[frozen]`` table holds the spare ECO's final DEF and keeps the netlist, every cell in its
+place (``base_layers``), the pins and the outline, and every wire and via from Metal1 to TopVia1. TopMetal1
+is left out of ``layers`` because the check counts the TopVia2 vias on it.
+
+The kit's deck runs TM2.bR as a separation between TopMetal2 and its own wide part, and that reports nothing,
+even on two lines of 12 um, 3 um apart and 200 um long. ``make wide_space`` therefore measures the rule as the
+kit states it, on the drawn and the fill shapes of TopMetal2 in the stream (``scripts/wide_space.py``). Its
+failing case, ``make wide_space_fails``, is the spare ECO's stream, where it finds the two spaces of 3.0 um
+at (1121.76, 345.38) and (1121.76, 2414.02).
+
