@@ -240,7 +240,8 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - The metal-only procedure keeps ``base_layers``, and ``layers`` names only routing layers that the change
        leaves alone.
      - specification, Spare cells, Metal-only ECO
-     - written into the procedure; no metal-only ECO has been made
+     - written into the procedure; the ring ECO of release 1.9, which moves TopMetal2 alone, keeps
+       ``base_layers`` and holds Metal1 to TopVia1 under ``layers`` (run T)
    * - E4
      - 35 clusters would leave under 330 um2 below 56.5% utilization, four antenna diodes.
      - minor

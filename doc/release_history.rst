@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Eisack-PJA has had nine releases, 1.0 to 1.8. Releases 1.1, 1.2, 1.4 and 1.5 each change the routed database of an
+Eisack-PJA has had ten releases, 1.0 to 1.9. Releases 1.1, 1.2, 1.4, 1.5 and 1.9 each change the routed database of an
 earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Releases 1.6,
 1.7 and 1.8 mend functional faults in the RTL and lay the chip out again from synthesis, with every ECO of the
 chain run again on the new database. Each release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
@@ -10,7 +10,8 @@ checkout. We name the releases by commit, since the repository keeps no tags.
 An earlier release is rebuilt and signed off at its own commit. The targets ``make signoff_eco3``,
 ``signoff_eco2`` and ``signoff_eco1``, which sign off the layouts of releases 1.4, 1.3 and 1.1, and ``make
 signoff`` of release 1.5, run at commit ``2f97983``, ``make signoff`` of release 1.6 at commit ``3f4ca2b``,
-and that of release 1.7, whose noise ECO moves trunk buffers along their rows alone, at commit ``c15c923``.
+that of release 1.7, whose noise ECO moves trunk buffers along their rows alone, at commit ``c15c923``, and
+that of release 1.8, which ends with the spare ECO, at commit ``beffe62``.
 From release 1.6 on, the chain of ECOs is built from the present RTL, so its intermediate layouts are no
 longer those of the earlier releases.
 
@@ -24,6 +25,12 @@ longer those of the earlier releases.
      - sign-off configuration
      - record
      - change
+   * - 1.9
+     - ``21af6d3``
+     - T
+     - ``signoff/eisack_eco5.toml``
+     - ``runs/2026-12-25_release_1_9.rst``
+     - the core ring's TopMetal2 lines 5.0 um apart (kit's rule TM2.bR), on the layout of 1.8
    * - 1.8
      - ``beffe62``
      - S
@@ -84,6 +91,16 @@ longer those of the earlier releases.
 The figures of the current release are in the targets table of the README. The run table is
 ``runs/README.rst``.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit ``21af6d3``. The ring ECO moves the inner TopMetal2 line of the core ring's north and
+south sides 2.0 um toward the core on the routed database of 1.8, so that the two lines stand 5.0 um apart as
+the kit's rule TM2.bR asks, and ``make wide_space`` measures that rule, which the kit's deck does not report.
+Release run T printed ``SIGNOFF PASS`` with the timing, power and drop figures of run S (``runs/2026-12-25_release_1_9.rst``).
+Release 1.9 is not signed off, because the spare check fails on the reach rules. The README gives its figures
+and its weaknesses.
+
 Release 1.8
 -----------
 
@@ -93,8 +110,8 @@ H2 was made at the H3, with cases of ``h2_cuts`` that fail on the RTL of 1.7. Th
 reset trunk buffer by up to four rows. On a build of release 1.7 that cleared the two nets that the router's
 estimate flagged there. The chip is laid out again from synthesis, and the utilization bound allows 9 spare clusters on
 this layout. Release run S printed ``SIGNOFF PASS`` at 56.487% (``runs/2026-12-24_release_1_8.rst``). Release
-1.8 is not signed off, because the spare check fails on the reach rules. The README gives its figures and its
-weaknesses.
+1.8 is not signed off, because the spare check fails on the reach rules. Its weaknesses are those that the
+README lists for release 1.9, with the core ring's TopMetal2 lines 3.0 um apart, which release 1.9 mends.
 
 Release 1.7
 -----------

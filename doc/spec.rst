@@ -1376,7 +1376,7 @@ cells beyond 300 um.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-No metal-only ECO is made until a change asks for one. When one is, it is a script on the released database,
+No spare has been wired in yet. When a logic change asks for one, it is a script on the released database,
 as every ECO here is:
 
 1. Choose spares in the nearest clusters to the logic that changes, and check their drive against the loads.
