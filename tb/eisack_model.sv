@@ -39,6 +39,11 @@ package eisack_model;
   localparam int CUT_NEXT_FRAME = 1;    // its next H1 in the next frame
   localparam int CUT_AT_H3 = 2;         // its H3 without the H2
 
+  // how a TU-3's H3 or the byte after it comes again without its H2
+  localparam int AGAIN_H3 = 0;          // the H3 again before the byte after it
+  localparam int AGAIN_H3_AND_BYTE = 1; // the H3 again after the byte after it, and that byte
+  localparam int AGAIN_BYTE = 2;        // the byte after the H3 again without the H3
+
   // CHANNEL ARITHMETIC
   localparam longint MASK40 = 64'h0000_00FF_FFFF_FFFF;
   localparam longint MASK56 = 64'h00FF_FFFF_FFFF_FFFF;
@@ -231,6 +236,8 @@ package eisack_model;
     longint h1_stamp[PATHS];     // caller's time of the word that carried H1
     bit h1_open[PATHS];          // an H1 has passed and its H2 not yet
     bit h2_passed[PATHS];        // an H2 has passed since the last H1
+    bit h3_passed[PATHS];        // a TU-3 H3 has passed since the last H2
+    bit after_h3_passed[PATHS];  // the TU-3 byte after H3 has passed since the last H2 or H3
     int frame_action[PATHS];     // action that the pointer word of the path's frame carries
     longint h1_frame[PATHS];
     bit new_cut[PATHS];          // check role: a new pointer whose H2 was cut, expected from the next H1
@@ -290,6 +297,7 @@ package eisack_model;
     path_event decisions[$];     // every pointer of every path, in check role
     path_event cuts[$];          // H1 without its H2: the action in kind and the alignment that followed in value
     path_event repeats[$];       // H2 sent again: the frame's action in kind, 1 in value where the change is made
+    path_event agains[$];        // TU-3 H3 or the byte after it sent again: the frame's action in kind, AGAIN_*
     bit log_decisions = 0;
     bit keep_events = 1;
     bit check_spacing = 1;
@@ -327,6 +335,8 @@ package eisack_model;
       cut_pending[p] = 0;
       h1_open[p] = 0;
       h2_passed[p] = 0;
+      h3_passed[p] = 0;
+      after_h3_passed[p] = 0;
       frame_action[p] = ACT_NONE;
       new_cut[p] = 0;
       path_frame[p] = 0;
@@ -573,6 +583,8 @@ package eisack_model;
       last_pointer_path[byte_slot] = p;
       last_pointer_byte[byte_slot] = 2;
       h1_open[p] = 0;
+      h3_passed[p] = 0;
+      after_h3_passed[p] = 0;
       if (h2_passed[p] && role != ROLE_RECEIVE) return repeated_h2(p, v);
       h2_passed[p] = 1;
       if (role == ROLE_BUILD) begin
@@ -599,17 +611,39 @@ package eisack_model;
       return v;
     endfunction
 
+    // A TU-3 makes its change at the first H3 after its H2. A new AU-4 pointer can bring that H3 or the byte
+    // after it again without the H2. Such an H3 makes no change, carries no data and cancels the stuff byte, and
+    // a stuff byte is sent only once.
     function byte unsigned h3_byte(int p, int k, byte unsigned v);
+      bit low_order = p >= 4 && !sonet[path_group(p)];
+      int a;
+      byte unsigned result;
       if (h1_open[p]) drop_cut_word(p, CUT_AT_H3);
-      if (act[p] == ACT_DEC) begin
+      a = act[p];
+      if (low_order && h3_passed[p]) note_again(p, after_h3_passed[p] ? AGAIN_H3_AND_BYTE : AGAIN_H3);
+      if (a == ACT_DEC) begin
         bit sonet_group = sonet[path_group(p)];
         int size = path_size(p, sonet_group);
         int unit = path_unit(p);
         int index = ((k - unit * ptr[p]) % size + size) % size;
-        return container_byte(p, index, v);
+        result = container_byte(p, index, v);
+      end else begin
+        if (role == ROLE_CHECK && v != 0) report($sformatf("H3 of path %0d is %02x without a decrement", p, v));
+        result = role == ROLE_BUILD ? 8'h00 : v;
       end
-      if (role == ROLE_CHECK && v != 0) report($sformatf("H3 of path %0d is %02x without a decrement", p, v));
-      return role == ROLE_BUILD ? 8'h00 : v;
+      if (low_order) begin
+        ptr[p] = changed_pointer(p);
+        act[p] = ACT_NONE;
+        stuff_pending[p] = a == ACT_INC;
+        h3_passed[p] = 1;
+        after_h3_passed[p] = 0;
+      end
+      return result;
+    endfunction
+
+    function void note_again(int p, int kind);
+      path_event e = new(p, frame_action[p], kind, path_frame[p] - 1, word_count, stamp);
+      agains.push_back(e);
     endfunction
 
     // H2 SENT AGAIN
@@ -884,6 +918,10 @@ package eisack_model;
       int maximum = path_maximum(p, sonet_group);
       int index;
       if (x == 0 && h1_open[p]) drop_cut_word(p, CUT_NEXT_FRAME);
+      if (x == 0 && p >= 4 && !sonet_group) begin
+        if (after_h3_passed[p] && h3_passed[p]) note_again(p, AGAIN_BYTE);
+        after_h3_passed[p] = 1;
+      end
       if (x == 0) begin
         case (act[p])
           ACT_INC: begin
@@ -900,6 +938,7 @@ package eisack_model;
       if (role == ROLE_RECEIVE && state[p] != STATE_NORM) return v;
       if (stuff_pending[p]) begin
         if (x < unit) begin
+          if (x == unit - 1) stuff_pending[p] = 0;
           if (role == ROLE_CHECK && v != 0) report($sformatf("increment stuff of path %0d is %02x", p, v));
           return role == ROLE_BUILD ? 8'h00 : v;
         end
@@ -1865,6 +1904,93 @@ package eisack_model;
     return errors;
   endfunction
 
+  // The AU-4 of the four groups start the VC-4 again after the H3 or the byte after it of their TU-3: group 0
+  // from 606 to 607 and group 3 from 575 to 607 send the byte after H3 again, group 1 from 606 to 608 sends the
+  // H3 and the byte after it again, and group 2 from 607 to 650 sends the H3 again before that byte. Group 3
+  // has sent a byte of its TU-3 after that byte before the move, and group 0 has not. Every TU-3 starts at 400,
+  // so that the H3 of a decrement and the byte after the H3 of an increment carry information bytes. The check
+  // shares its rule with the source, so the source's counts are checked as well. An H3 sent again carries no
+  // bits, and the byte after it (six words on) and a byte after H3 sent again carry eight.
+  function automatic int h3_again_check();
+    int errors = 0;
+    int late_errors = 0;
+    byte unsigned sent_bits[$];            // source count of word w and tributary t at 12 w + t
+    int path[7] = '{4, 5, 7, 8, 10, 11, 13};
+    int action[7] = '{ACT_INC, ACT_DEC, ACT_INC, ACT_DEC, ACT_INC, ACT_DEC, ACT_INC};
+    int kind[7] = '{AGAIN_BYTE, AGAIN_BYTE, AGAIN_H3_AND_BYTE, AGAIN_H3_AND_BYTE, AGAIN_H3, AGAIN_H3, AGAIN_BYTE};
+    int from[4] = '{606, 606, 607, 575};
+    int to[4] = '{607, 608, 650, 607};
+    line_engine source = new(line_engine::ROLE_BUILD, "model source");
+    line_engine check = new(line_engine::ROLE_CHECK, "model check");
+    line_engine receive = new(line_engine::ROLE_RECEIVE, "model receive");
+    for (int p = 0; p < PATHS; p++) source.ptr[p] = p < 4 ? from[p] : 400;
+    for (int p = 0; p < PATHS; p++) begin
+      check.ptr[p] = source.ptr[p];
+      receive.ptr[p] = source.ptr[p];
+      receive.accepted[p] = source.ptr[p];
+    end
+    for (int f = 0; f < 4; f++) begin
+      for (int w = 0; w < FRAME_WORDS; w++) begin
+        bit [15:0] word;
+        if (w == 0 && f == 2) begin
+          for (int g = 0; g < 4; g++) begin
+            source.request[g] = ACT_NEW;
+            source.request_value[g] = to[g];
+          end
+          for (int k = 0; k < 7; k++) source.request[path[k]] = action[k];
+        end
+        if (w == 0 && f == 3) late_errors = receive.prbs_errors();
+        word = source.build_word();
+        check.take_word(word);
+        receive.take_word(word);
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          int difference = receive.word_bits[t] - check.word_bits[t];
+          sent_bits.push_back(8'(source.word_bits[t]));
+          if ((f == 3 && difference != 0) || (f == 2 && (difference > 1 || difference < -1))) begin
+            if (errors < 10)
+              $display("BENCH FAIL model: tributary %0d count %0d against %0d around an H3 sent again", t,
+                       receive.word_bits[t], check.word_bits[t]);
+            errors++;
+          end
+        end
+      end
+    end
+    late_errors = receive.prbs_errors() - late_errors;
+    if (check.errors + check.prbs_errors() + late_errors != 0) begin
+      $display("BENCH FAIL model: %0d line and %0d and %0d PRBS errors around an H3 sent again", check.errors,
+               check.prbs_errors(), late_errors);
+      errors++;
+    end
+    for (int k = 0; k < 7; k++) begin
+      int p = path[k];
+      int expected = action[k] == ACT_INC ? 401 : 399;
+      int found = 0;
+      foreach (check.agains[c])
+        if (check.agains[c].path == p && check.agains[c].kind == action[k] && check.agains[c].value == kind[k]) found++;
+      foreach (source.agains[c]) begin
+        path_event e = source.agains[c];
+        int here;
+        int later;
+        if (e.path != p || e.kind != action[k] || e.value != kind[k]) continue;
+        found++;
+        here = sent_bits[TRIBUTARIES * e.word + p - 4];
+        later = sent_bits[TRIBUTARIES * (e.word + 6) + p - 4];
+        if (kind[k] == AGAIN_BYTE ? here != 8 : here != 0 || later != 8) begin
+          $display("BENCH FAIL model: TU-3 %0d sent %0d bits in word %0d and %0d six words on, after its %s", p,
+                   here, e.word, later, action_name(action[k]));
+          errors++;
+        end
+      end
+      if (found != 2 || source.ptr[p] != expected || check.ptr[p] != expected || receive.ptr[p] != expected ||
+          receive.accepted[p] != expected) begin
+        $display("BENCH FAIL model: TU-3 %0d at %0d, %0d and %0d after its %s and an H3 sent again (%0d seen)", p,
+                 source.ptr[p], check.ptr[p], receive.ptr[p], action_name(action[k]), found);
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
   function automatic int self_check();
     int errors = 0;
     byte unsigned expected[8] = '{8'hFE, 8'h04, 8'h18, 8'h51, 8'hE4, 8'h59, 8'hD4, 8'hFA};
@@ -1960,6 +2086,7 @@ package eisack_model;
     end
     errors += h2_cut_check();
     errors += h2_repeat_check();
+    errors += h3_again_check();
     return errors;
   endfunction
 

@@ -2515,6 +2515,88 @@ module eisack_tb;
     return value;
   endfunction
 
+  // H3 AND THE BYTE AFTER IT AGAIN
+  // A new AU-4 pointer that starts the VC-4 again after a TU-3's H2 brings the H3 or the byte after it a
+  // second time without the H2. In frame 10 the AU-4 of group 3 goes from 560 to 607, and TU-3 14 sends the
+  // byte after its H3 again after an increment. In frame 14 both AU-4 of groups 1 and 3 go to 608. Group 1
+  // comes from 606, so its TU-3 send the H3 and the byte after it again, after a decrement of TU-3 8 and an
+  // increment of TU-3 7. Group 3 comes from 607, so its TU-3 send the H3 again before the byte after it, after a
+  // decrement of TU-3 15 and an increment of TU-3 13. Each pointer puts an information byte where the chip
+  // could count it twice or not at all, and a channel on each TU-3 must give the model's peaks.
+  int again_path[5] = '{14, 8, 7, 15, 13};
+  int again_action[5] = '{ACT_INC, ACT_DEC, ACT_INC, ACT_DEC, ACT_INC};
+  int again_kind[5] = '{AGAIN_BYTE, AGAIN_H3_AND_BYTE, AGAIN_H3_AND_BYTE, AGAIN_H3, AGAIN_H3};
+  int again_from[2] = '{606, 607};            // groups 1 and 3, from frame 10
+  int again_to = 608;                         // both, in frame 14
+  int again_new_value = 400;                  // TU-3 15, from frame 10
+  int again_expected[5];
+  int again_prbs_before[5];
+
+  function automatic string again_name(int kind);
+    if (kind == AGAIN_H3) return "its H3 again before the byte after it";
+    if (kind == AGAIN_H3_AND_BYTE) return "its H3 and the byte after it again";
+    return "the byte after its H3 again without the H3";
+  endfunction
+
+  // Channel k on the TU-3 of case k
+  task automatic again_channel(int k);
+    int t = again_path[k] - 4;
+    jitter_tributary[k] = t;
+    jitter_e3[k] = 0;
+    jitter_subject[k] = $sformatf(" on the DS3 in TU-3 %0d (%s, then %s)", again_path[k],
+                                  change_name(again_action[k]), again_name(again_kind[k]));
+    channel_gains(k, 32'h1F0B);
+    channel_write(k, CH_CONTROL, channel_control(1, t, 0, 0, 0));
+    jitter_enable[k] = spi.issue_cycle;
+  endtask
+
+  task automatic again_before(int first, int count);
+    for (int k = first; k < first + count; k++) begin
+      int p = again_path[k];
+      again_expected[k] = stepped_pointer(tx_check.ptr[p], again_action[k]);
+      again_prbs_before[k] = tx_check.prbs_check[p - 4].errors;
+      channel_write(k, CH_PEAK_CLEAR, 0);
+      jitter_clear[k] = spi.issue_cycle;
+    end
+  endtask
+
+  // Each case must show on the transmitted line once, in its frame, and the TU-3 must carry its PRBS at the
+  // pointer that its words announce.
+  task automatic again_results(int first, int count, longint frame_start, int frame_number);
+    bit [31:0] data;
+    for (int k = first; k < first + count; k++) read_peaks(k);
+    for (int k = first; k < first + count; k++) begin
+      int p = again_path[k];
+      int seen = 0;
+      bit planned = 0;
+      if ($signed(jitter_read[k][0]) < $signed(jitter_read[k][1]))
+        fail($sformatf("channel %0d on TU-3 %0d counted no sample since its peak clear", k, p));
+      foreach (tx_check.agains[c]) begin
+        path_event e = tx_check.agains[c];
+        if (e.path != p || e.stamp < frame_start || e.stamp >= frame_start + FRAME_CYCLES) continue;
+        seen++;
+        if (e.kind == again_action[k] && e.value == again_kind[k]) begin
+          planned = 1;
+          note($sformatf("TU-3 %0d sent %s, %0d cycles into frame %0d, after its %s", p, again_name(e.value),
+                         e.stamp - frame_start, frame_number, change_name(e.kind)));
+        end
+      end
+      if (seen != 1 || !planned)
+        fail($sformatf("TU-3 %0d sent its H3 or the byte after it again %0d times in frame %0d, planned once as %s",
+                       p, seen, frame_number, again_name(again_kind[k])));
+      if (tx_check.prbs_check[p - 4].errors != again_prbs_before[k] || tx_check.ptr[p] != again_expected[k])
+        fail($sformatf("TU-3 %0d carries pointer %0d for %0d with %0d PRBS errors after its %s and %s", p,
+                       tx_check.ptr[p], again_expected[k], tx_check.prbs_check[p - 4].errors - again_prbs_before[k],
+                       change_name(again_action[k]), again_name(again_kind[k])));
+      reg_read(TX_POINTER + 16'(p), data);
+      if (data[9:0] != again_expected[k])
+        fail($sformatf("TX_POINTER[%0d] reads %0d after %s to %0d", p, data[9:0], change_name(again_action[k]),
+                       again_expected[k]));
+      check_path(p, 0);
+    end
+    compare_peaks(count, first);
+  endtask
+
   // Writes an offset under the limit that makes path p request a decrement near cycle at.
   task automatic write_offset_for(int p, longint at);
     longint rate = (64'sd2147483647 - longint'(predictor.accumulator[p].value)) / (at - cycle - WRITE_DELAY - 200);
@@ -2525,6 +2607,7 @@ module eisack_tb;
     bit [31:0] data;
     bit [2:0] moved = 0;
     bit [15:0] repeat_increments = 0;
+    bit [15:0] again_increments = 0;
     longint frame0;
     longint cut_frame;
     longint repeat_frame;
@@ -2535,11 +2618,12 @@ module eisack_tb;
     int line_errors_before;
     int chosen = -1;
 
-    watchdog_cycles = 190_000;
+    watchdog_cycles = 240_000;
     source_mode = SOURCE_LOOP;
     bit_offset = 5;
     predict_on = 1;
     spi.stretch = 1;
+    record_counts = 1;
     void'($value$plusargs("repeat_path=%d", chosen));
     for (int k = 0; k < 6; k++)
       repeat_planned[k] = chosen < 0 || chosen == h2_repeat_path[k] ? h2_repeat_action[k] : ACT_NONE;
@@ -2554,6 +2638,7 @@ module eisack_tb;
     frame0 = tx_frame_starts.size() > 0 ? tx_frame_starts[0] : cycle;
     cut_frame = frame0 + 6 * FRAME_CYCLES;
     repeat_frame = frame0 + 10 * FRAME_CYCLES;
+    read_chip_id();
     wait_until(frame0 + 5400);
     for (int g = 1; g < 4; g++) write_pointer(g, h2_cut_from[g - 1]);
     write_pointer(0, h2_repeat_from);
@@ -2658,7 +2743,8 @@ module eisack_tb;
     for (int k = 0; k < 6; k++) if (repeat_planned[k] == ACT_INC) repeat_increments[h2_repeat_path[k]] = 1;
     stop_engine(1);
     write_entry(1, 0, entry_word(ACT_INC, 2, 0));
-    start_engine(1, 0, 1, repeat_increments);
+    start_engine(1, 0, 1, repeat_increments | 16'(1 << again_path[0]));
+    again_channel(0);
 
     // FRAME 9
     // The AU-4 pointers and the TU-3 new pointers go out after the AU-4's H1 in row 3.
@@ -2671,11 +2757,19 @@ module eisack_tb;
     end
     write_pointer(0, h2_repeat_to[0]);
     write_pointer(2, h2_repeat_to[1]);
+    write_pointer(1, again_from[0]);
+    write_pointer(3, again_from[1]);
+    write_pointer(15, again_new_value);
+    again_before(0, 1);
     line_errors_before = tx_check.errors;
     if (cycle > repeat_frame - 200) fail($sformatf("the writes of frame 9 ran until cycle %0d", cycle));
 
     // FRAMES 10 AND 11
-    // The check follows the TU-3 for a row past their H2 of frame 11, which comes in row 3.
+    // The decrements of frame 14 come from offsets under the limit, late in frame 13. The check follows the
+    // TU-3 for a row past their H2 of frame 11, which comes in row 3.
+    wait_until(repeat_frame + 8000);
+    for (int k = 1; k < 5; k++)
+      if (again_action[k] == ACT_DEC) write_offset_for(again_path[k], repeat_frame + 4 * FRAME_CYCLES - 3000);
     wait_until(repeat_frame + FRAME_CYCLES + 8000);
     moved = 0;
     foreach (tx_check.events[k]) begin
@@ -2727,6 +2821,39 @@ module eisack_tb;
       fail($sformatf("%0d transmit line errors from frame 10 on", tx_check.errors - line_errors_before));
     for (int p = 0; p < PATHS; p++) begin
       if (!event_paths[p]) continue;
+      check_tx_events(p);
+      check_path(p, 0);
+    end
+    check_events_since_baseline();
+    check_dropped();
+    again_results(0, 1, repeat_frame, 10);
+
+    // FRAME 12
+    // The engine raises the increments of frame 14 at its start, and the channels of the four TU-3 start.
+    wait_until(frame0 + 12 * FRAME_CYCLES + 5400);
+    event_paths = 16'hE18A;
+    events_baseline();
+    for (int k = 1; k < 5; k++) if (again_action[k] == ACT_INC) again_increments[again_path[k]] = 1;
+    stop_engine(1);
+    start_engine(1, 0, 1, again_increments);
+    for (int k = 1; k < 5; k++) again_channel(k);
+
+    // FRAME 13
+    wait_until(frame0 + 13 * FRAME_CYCLES + 5400);
+    write_pointer(1, again_to);
+    write_pointer(3, again_to);
+    again_before(1, 4);
+    line_errors_before = tx_check.errors;
+    if (cycle > frame0 + 14 * FRAME_CYCLES - 200)
+      fail($sformatf("the writes of frame 13 ran until cycle %0d", cycle));
+
+    // FRAME 14
+    // Position 0 of the AU-4 comes in row 3, where the H3 and the byte after it come again.
+    wait_until(frame0 + 14 * FRAME_CYCLES + 8000);
+    again_results(1, 4, frame0 + 14 * FRAME_CYCLES, 14);
+    if (tx_check.errors != line_errors_before)
+      fail($sformatf("%0d transmit line errors from frame 14 on", tx_check.errors - line_errors_before));
+    for (int p = 1; p < 4; p += 2) begin
       check_tx_events(p);
       check_path(p, 0);
     end
