@@ -110,7 +110,8 @@ module rx_pointer
   logic [6:0]       previous_remainder [NUM_TRIBUTARIES];
   logic [NUM_PATHS-1:0]       pending;
   logic [NUM_TRIBUTARIES-1:0] held;        // TU-3 kept in AIS by its AU-4
-  logic [NUM_TRIBUTARIES-1:0] window;      // new pointer taken, previous one still applies before H3
+  logic [NUM_TRIBUTARIES-1:0] window;      // pointer word taken, its change still to be made at H3
+  logic [NUM_TRIBUTARIES-1:0] stuff_due;   // increment made at the last H3, its stuff byte still to come
   logic [3:0]       structure_seen;
   logic [3:0]       high_order_locked;  // AU-4 pointer received as a normal pointer since it entered NORM
   logic [NUM_PATHS-1:0]       alarm_register;
@@ -214,6 +215,8 @@ module rx_pointer
   logic [NUM_PATHS-1:0]       tributary_first_write;
   logic [NUM_PATHS-1:0]       tributary_second_write;
   logic [NUM_TRIBUTARIES-1:0] window_clear;
+  logic [NUM_TRIBUTARIES-1:0] stuff_write;
+  logic [NUM_TRIBUTARIES-1:0] stuff_value;
   logic [1:0]  lane_valid;
   logic [3:0]  lane_tributary [2];
   logic [6:0]  lane_position [2];
@@ -234,6 +237,8 @@ module rx_pointer
     tributary_first_write = '0;
     tributary_second_write = '0;
     window_clear = '0;
+    stuff_write = '0;
+    stuff_value = '0;
     for (int lane = 0; lane < 2; lane++) begin
       logic [1:0]  group;
       logic        sonet;
@@ -247,6 +252,7 @@ module rx_pointer
       logic [6:0]  low_remainder;
       logic [1:0]  low_action;
       logic        low_window;
+      logic        low_stuff;
       logic [6:0]  low_previous;
       logic        sts_data;
       logic        vc4_data;
@@ -277,6 +283,7 @@ module rx_pointer
       low_remainder = '0;
       low_action = ACTION_NONE;
       low_window = 1'b0;
+      low_stuff = 1'b0;
       low_previous = '0;
       for (int s = 0; s < 3; s++) begin
         if (tracking_number == 2'(s)) begin
@@ -284,11 +291,13 @@ module rx_pointer
             low_remainder = path_state[4+3*(2+lane)+s].pointer_remainder;
             low_action = path_action[4+3*(2+lane)+s];
             low_window = window[3*(2+lane)+s];
+            low_stuff = stuff_due[3*(2+lane)+s];
             low_previous = previous_remainder[3*(2+lane)+s];
           end else begin
             low_remainder = path_state[4+3*lane+s].pointer_remainder;
             low_action = path_action[4+3*lane+s];
             low_window = window[3*lane+s];
+            low_stuff = stuff_due[3*lane+s];
             low_previous = previous_remainder[3*lane+s];
           end
         end
@@ -316,11 +325,13 @@ module rx_pointer
       vc4_row = vc4_row_raw[4] ? vc4_row_raw[3:0] + 4'd9 : vc4_row_raw[3:0];
 
       // TU-3
+      // A new AU-4 pointer can bring an H3 or the byte after it again without its H2. Only the first H3
+      // after the H2's interpretation makes the change, and only the byte right after that H3 is stuff.
       tu_overhead = vc4_triple == 7'd1;
       if (vc4_triple >= 7'd2) begin
-        tu_data = !(vc4_row == 4'd2 && vc4_triple == 7'd2 && low_action == ACTION_INCREMENT);
+        tu_data = !(vc4_row == 4'd2 && vc4_triple == 7'd2 && low_stuff);
       end else begin
-        tu_data = tu_overhead && vc4_row == 4'd2 && low_action == ACTION_DECREMENT;
+        tu_data = tu_overhead && vc4_row == 4'd2 && low_action == ACTION_DECREMENT && low_window;
       end
       sdh_byte = live && !sonet && high_order_locked[group] && high_state == NORM && vc4_data;
 
@@ -332,6 +343,13 @@ module rx_pointer
       end
       if (sonet ? live && pointer_row && tracking_column == 7'd2 : sdh_byte && tu_overhead && vc4_row == 4'd2) begin
         window_clear[tributary] = 1'b1;
+      end
+      if (sdh_byte && tu_overhead && vc4_row == 4'd2) begin
+        stuff_write[tributary] = 1'b1;
+        stuff_value[tributary] = low_window && low_action == ACTION_INCREMENT;
+      end
+      if (sdh_byte && vc4_triple == 7'd2 && vc4_row == 4'd2) begin
+        stuff_write[tributary] = 1'b1;
       end
 
       lane_valid[lane] = sonet ? live && sts_data : sdh_byte && tu_data;
@@ -835,14 +853,17 @@ module rx_pointer
     if (!reset_n) begin
       held <= '0;
       window <= '0;
+      stuff_due <= '0;
     end else if (soft_reset_rx) begin
       held <= '0;
       window <= '0;
+      stuff_due <= '0;
     end else begin
       for (int t = 0; t < NUM_TRIBUTARIES; t++) begin
         if (restart && restart_paths[4+t]) begin
           held[t] <= 1'b0;
           window[t] <= 1'b0;
+          stuff_due[t] <= 1'b0;
         end else begin
           if (high_order_alarm[t/3]) begin
             held[t] <= 1'b1;
@@ -853,6 +874,9 @@ module rx_pointer
             window[t] <= 1'b1;
           end else if (window_clear[t]) begin
             window[t] <= 1'b0;
+          end
+          if (stuff_write[t]) begin
+            stuff_due[t] <= stuff_value[t];
           end
         end
       end
