@@ -230,9 +230,10 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
        the final database.
      - ``make spare_check`` and its failing case
      - the rules cannot be met with the count that the utilization allows (a greedy cover takes 60 on the
-       layout of 1.5 and 69 on that of 1.7); the ECO places each cluster where it reaches the largest share
-       still out of reach, leaving 1,623 of 2,951 registers beyond 150 um and 23,179 of 63,369 logic
-       cells beyond 300 um with the 9 clusters of release 1.8 (run S), listed in ``signoff/pending``
+       layout of 1.5, 69 on that of 1.7 and 65 on that of 1.10); the ECO places each cluster where it reaches
+       the largest share still out of reach, leaving 1,586 of 2,963 registers beyond 150 um and 26,107 of
+       63,466 logic cells beyond 300 um with the 9 clusters of release 1.10 (run U), listed in
+       ``signoff/pending``
    * - E3
      - The ``[frozen]`` ``layers`` key compares nothing below Metal1, so a "metal-only" ECO that resized a cell
        would pass under it.
@@ -248,4 +249,4 @@ by their plusargs (``test=NAME``); the runs are listed in ``tb/README.rst``.
      - The count is the headroom below 56.5% less a reserve of 400 um2, divided by a cluster's 243 um2.
      - placement group and utilization goal of ``signoff/eisack_eco4.toml``
      - 34 clusters on the layout of 1.4 (release 1.5), 14 on that of 1.6 (run Q), 19 on that of 1.7 (run R),
-       9 on that of 1.8 (run S)
+       9 on that of 1.8 (run S) and 9 on that of 1.10 (run U)

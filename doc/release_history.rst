@@ -1,17 +1,18 @@
 Release history
 ===============
 
-Eisack-PJA has had ten releases, 1.0 to 1.9. Releases 1.1, 1.2, 1.4, 1.5 and 1.9 each change the routed database of an
+Eisack-PJA has had eleven releases, 1.0 to 1.10. Releases 1.1, 1.2, 1.4, 1.5 and 1.9 each change the routed database of an
 earlier release by an ECO, and release 1.3 signs off the layout of 1.2 again with a new analysis. Releases 1.6,
-1.7 and 1.8 mend functional faults in the RTL and lay the chip out again from synthesis, with every ECO of the
-chain run again on the new database. Each release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+1.7, 1.8 and 1.10 mend functional faults in the RTL and lay the chip out again from synthesis, with every ECO
+of the chain run again on the new database. Each release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout. We name the releases by commit, since the repository keeps no tags.
 
 An earlier release is rebuilt and signed off at its own commit. The targets ``make signoff_eco3``,
 ``signoff_eco2`` and ``signoff_eco1``, which sign off the layouts of releases 1.4, 1.3 and 1.1, and ``make
 signoff`` of release 1.5, run at commit ``2f97983``, ``make signoff`` of release 1.6 at commit ``3f4ca2b``,
 that of release 1.7, whose noise ECO moves trunk buffers along their rows alone, at commit ``c15c923``, and
-that of release 1.8, which ends with the spare ECO, at commit ``beffe62``.
+that of release 1.8, which ends with the spare ECO, at commit ``beffe62``, and that of release 1.9, the
+layout of 1.8 with the ring ECO, at commit ``21af6d3``.
 From release 1.6 on, the chain of ECOs is built from the present RTL, so its intermediate layouts are no
 longer those of the earlier releases.
 
@@ -25,6 +26,13 @@ longer those of the earlier releases.
      - sign-off configuration
      - record
      - change
+   * - 1.10
+     - ``8025427``
+     - U
+     - ``signoff/eisack_eco5.toml``
+     - ``runs/2026-12-26_release_1_10.rst``
+     - a TU-3 change whose H3 or byte after H3 a new AU-4 pointer brings again is made once in the receiver,
+       new layout with 9 spare clusters and the ring ECO
    * - 1.9
      - ``21af6d3``
      - T
@@ -91,6 +99,16 @@ longer those of the earlier releases.
 The figures of the current release are in the targets table of the README. The run table is
 ``runs/README.rst``.
 
+Release 1.10
+------------
+
+Release 1.10 is commit ``8025427``. It mends the receiver for a TU-3 H3, or the byte after it, that a new AU-4
+pointer brings a second time without the H2. The receiver made the frame's increment or decrement again there,
+so the tributary gained or lost a container byte, and ``h2_cuts`` gains five cases that fail on the RTL of 1.9.
+The chip is laid out again from synthesis, and the utilization bound allows 9 spare clusters on this layout.
+Release run U printed ``SIGNOFF PASS`` at 56.485% (``runs/2026-12-26_release_1_10.rst``). Release 1.10 is not
+signed off, because the spare check fails on the reach rules. The README gives its figures and its weaknesses.
+
 Release 1.9
 -----------
 
@@ -98,8 +116,9 @@ Release 1.9 is commit ``21af6d3``. The ring ECO moves the inner TopMetal2 line o
 south sides 2.0 um toward the core on the routed database of 1.8, so that the two lines stand 5.0 um apart as
 the kit's rule TM2.bR asks, and ``make wide_space`` measures that rule, which the kit's deck does not report.
 Release run T printed ``SIGNOFF PASS`` with the timing, power and drop figures of run S (``runs/2026-12-25_release_1_9.rst``).
-Release 1.9 is not signed off, because the spare check fails on the reach rules. The README gives its figures
-and its weaknesses.
+Release 1.9 is not signed off, because the spare check fails on the reach rules. Its weaknesses are those that
+the README lists for release 1.10, with run T's figures, and the receiver's handling of a TU-3 H3 or byte
+after H3 that a new AU-4 pointer brings again, which release 1.10 mends.
 
 Release 1.8
 -----------

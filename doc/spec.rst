@@ -1294,7 +1294,7 @@ tie nets. No logic cell moves, and no RTL, constraint or logic cell changes.
 The count follows from the utilization. The spares may raise the routed utilization to 56.5%, where it still
 reads 56%, less a reserve of 400 um2 for the antenna diodes that routing their ties may add. Logic cells and
 SRAMs count, decaps and fill do not. On the layout of release 1.4 that allowed 34 clusters. On the layout of
-release 1.8, at 56.416% before the spares, it allows 9 clusters (126 cells).
+release 1.10, at 56.415% before the spares, it allows 9 clusters (126 cells).
 
 .. list-table:: One cluster, 14 cells and 243 um2
    :header-rows: 1
@@ -1333,12 +1333,12 @@ The rules set for reach were every register of the 22 one-cycle loops (the accum
 and the NCO phase) and of the receive units within 150 um (Manhattan) of a cluster, and every logic cell within
 300 um. They cannot be met with the count that the utilization allows. The registers are spread further than
 the units' areas suggest (the pointer interpreter's over 1.03 x 0.63 mm, each NCO's over up to 0.47 mm), and
-on the layout of 1.7 a greedy cover of the free places takes 55 clusters for the registers and 69 in all. The
+on the layout of 1.10 a greedy cover of the free places takes 51 clusters for the registers and 65 in all. The
 ECO therefore places each cluster where it reaches the largest share of the registers still out of reach plus
 the largest share of the logic cells still out of reach. ``make spare_check`` measures the result on the final
 database, and the miss stands in ``signoff/pending``.
 
-.. list-table:: Worst distance to the nearest of the 9 cluster centres, by unit (release 1.8, run S)
+.. list-table:: Worst distance to the nearest of the 9 cluster centres, by unit (release 1.10, run U)
    :header-rows: 1
 
    * - unit
@@ -1346,31 +1346,31 @@ database, and the miss stands in ``signoff/pending``.
      - registers of the loops or receive units, um
      - any cell, um
    * - receive units
-     - 2,240
-     - 484.5
-     - 328.7 (other than those registers)
+     - 2,252
+     - 624.8
+     - 252.9 (other than those registers)
    * - offset accumulators
      - 867
-     - 383.1
-     - 432.5
+     - 755.4
+     - 581.3
    * - channels 0 to 5, each
      - 957
-     - 306.5 to 537.1
-     - 427.2 to 819.3
+     - 256.6 to 534.8
+     - 417.2 to 923.6
    * - transmit units
      - 2,086
      - \-
-     - 815.9
+     - 905.0
    * - host, BIST and resets
      - 465
      - \-
-     - 598.8
+     - 664.5
    * - gates and buffers without a unit name
-     - 51,969
+     - 52,054
      - \-
-     - 832.6
+     - 926.7
 
-In all, 1,623 of the 2,951 registers lie beyond 150 um (the furthest 537.1 um) and 23,179 of the 63,369 logic
+In all, 1,586 of the 2,963 registers lie beyond 150 um (the furthest 755.4 um) and 26,107 of the 63,466 logic
 cells beyond 300 um.
 
 Metal-only ECO

@@ -3,7 +3,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command in
 ``make signoff SIGNOFF_FLAGS=--record`` (run J for the noise ECO's configuration, runs K and L for the capture
-ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's, run Q for the spare ECO's on the layout of release 1.6, run R on that of release 1.7, run S on that of release 1.8 and run T for the ring ECO's, release 1.9). One row per run that decided something. Figures are from
+ECO's, which wrote the same figures, run M for the decap ECO's, run N for the spare ECO's, run Q for the spare ECO's on the layout of release 1.6, run R on that of release 1.7, run S on that of release 1.8, run T for the ring ECO's, release 1.9, and run U for the ring ECO's on the layout of release 1.10). One row per run that decided something. Figures are from
 the flow's own reports at the slow corner unless the record says sign-off. Area is standard cells, fill aside, with the SRAMs, over the core.
 
 .. list-table::
@@ -412,3 +412,14 @@ the flow's own reports at the slow corner unless the record says sign-off. Area 
      - 0
      - 56.5%
      - ``2026-12-25_release_1_9.rst``
+   * - sign-off run U, release 1.10, ``make signoff`` from a clean checkout
+     - ``8025427``
+     - new layout from synthesis with every ECO of the chain, whole sign-off run of the ring ECO, ``SIGNOFF
+       PASS``; every own check passing with its failing case but the spare check
+     - +0.472
+     - 0.00
+     - +0.087
+     - \-
+     - 0
+     - 56.5%
+     - ``2026-12-26_release_1_10.rst``

@@ -93,17 +93,17 @@ eisack_eco5,bench_capture_all_ns,1.24409e+06
 eisack_eco5,bench_cycles,94694
 eisack_eco5,bench_rx_cycles_per_word,3
 eisack_eco5,bench_tx_cycles_per_word,3
-eisack_eco5,cell_area_um2,1.17393e+06
+eisack_eco5,cell_area_um2,1.17389e+06
 eisack_eco5,core_area_um2,3.10024e+06
 eisack_eco5,die_area_um2,6.19077e+06
 eisack_eco5,excepted_endpoints,872
 eisack_eco5,exceptions,18
-eisack_eco5,hold_slack_ns,0.088678
+eisack_eco5,hold_slack_ns,0.086554
 eisack_eco5,max_delays_ns,8.5734
 eisack_eco5,multicycles,4
 eisack_eco5,period_ns,8.5734
-eisack_eco5,power_mw,60.6622
-eisack_eco5,setup_slack_ns,0.386566
-eisack_eco5,synth_cells,53750
-eisack_eco5,timed_endpoints,98298
-eisack_eco5,wire_length_um,3.31411e+06
+eisack_eco5,power_mw,60.4012
+eisack_eco5,setup_slack_ns,0.471697
+eisack_eco5,synth_cells,53895
+eisack_eco5,timed_endpoints,98406
+eisack_eco5,wire_length_um,3.31939e+06
